@@ -1,0 +1,318 @@
+RSCH interface
+==============
+
+Everything here is seen at the ports of ``rsch``. All functional ports are registered inside
+the block: an input is sampled into a port register at the rising edge, and an output comes
+straight from a register (three outputs also pass an AND gate with ``test_mode``). Ports on
+``pclk`` belong to the APB domain, all others to ``clk``.
+
+Ports
+-----
+
+West: buffer manager
+~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ====== ===================================================================
+port                dir   width  meaning
+=================== ===== ====== ===================================================================
+``bm_valid``        in    1      a beat is offered
+``bm_ready``        out   1      RSCH takes the beat offered in this cycle
+``bm_data``         in    256    payload, byte ``i`` in bits ``8i+7:8i``
+``bm_tag``          in    7      command tag
+``bm_offset``       in    11     beat index within the command, from 0
+``bm_last``         in    1      last beat of the command
+``bm_status``       in    15     completion status, valid with ``bm_last``
+=================== ===== ====== ===================================================================
+
+A beat is transferred in every cycle in which ``bm_valid`` and ``bm_ready`` are both high.
+``bm_ready`` may fall without warning and rise again at any time. A command's beats arrive in
+order of ``bm_offset`` (0, 1, 2, ...), and beats of different commands may interleave beat by beat.
+
+East: TLP stream
+~~~~~~~~~~~~~~~~
+
+=================== ===== ====== ===================================================================
+port                dir   width  meaning
+=================== ===== ====== ===================================================================
+``tlp_valid``       out   1      a beat is presented
+``tlp_ready``       in    1      the sink can take a beat two cycles later
+``tlp_data``        out   256    dword ``k`` of the beat in bits ``32k+31:32k``
+``tlp_sop``         out   1      first beat of a TLP
+``tlp_eop``         out   1      last beat of a TLP
+``tlp_last_dw``     out   3      index of the last valid dword in the ``tlp_eop`` beat
+=================== ===== ====== ===================================================================
+
+``tlp_ready`` has a ready latency of two cycles. RSCH presents a beat in cycle ``c + 2`` only if
+``tlp_ready`` was high in cycle ``c``, and the sink takes every beat so presented. There is no
+other handshake. ``tlp_sop``, ``tlp_eop`` and ``tlp_last_dw`` are meaningful only with
+``tlp_valid``.
+
+East: credits
+~~~~~~~~~~~~~
+
+======================= ===== ====== ==============================================================
+port                    dir   width  meaning
+======================= ===== ====== ==============================================================
+``fc_valid``            in    1      the limits and infinite flags are new
+``fc_ph_limit``         in    12     posted header credit limit
+``fc_pd_limit``         in    16     posted data credit limit
+``fc_ph_consumed``      in    12     the link's posted header credits consumed
+``fc_pd_consumed``      in    16     the link's posted data credits consumed
+``fc_ph_infinite``      in    1      the partner advertised infinite posted header credits
+``fc_pd_infinite``      in    1      the partner advertised infinite posted data credits
+======================= ===== ====== ==============================================================
+
+The widths are those of scaled flow control (12-bit header and 16-bit data counters). A link
+that does not scale extends its 8-bit and 12-bit counters to these widths. All ``fc_`` inputs
+are driven continuously with the link's current values, including while RSCH is in reset; the
+link's credit state is not reset by ``rst_n``. RSCH takes new limits and flags in the cycle after
+``fc_valid`` is sampled. It reads the consumed counts only to get back in step after a core
+reset (see `Resets`_).
+
+North: command front end
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================= ===== ====== ==============================================================
+port                    dir   width  meaning
+======================= ===== ====== ==============================================================
+``cmd_valid``           in    1      a message is offered
+``cmd_ready``           out   1      RSCH takes the message offered in this cycle
+``cmd_type``            in    2      0 context, 1 page pointer, 2 CQ head doorbell, 3 SQ head
+``cmd_tag``             in    7      tag (types 0 and 1)
+``cmd_index``           in    6      page index (type 1), CQ (type 2), SQ (type 3)
+``cmd_data``            in    128    message body
+``cmd_done_valid``      out   1      a tag is retired, one cycle wide
+``cmd_done_tag``        out   7      the retired tag
+======================= ===== ====== ==============================================================
+
+A message is transferred in every cycle in which ``cmd_valid`` and ``cmd_ready`` are high.
+
+=================== ========================================================================================
+type                body
+=================== ========================================================================================
+0 context           ``cmd_data[63:0]`` PRP1; ``[79:64]`` CID; ``[85:80]`` SQ index; ``[127:96]`` entry DW0
+1 page pointer      ``cmd_index[3:0]`` = j, the pointer of page j + 1; ``cmd_data[63:0]`` its host address
+2 CQ head doorbell  ``cmd_index`` = CQ; ``cmd_data[15:0]`` the new head
+3 SQ head           ``cmd_index`` = SQ; ``cmd_data[15:0]`` the SQ head to report in later entries
+=================== ========================================================================================
+
+Unused body bits are ignored. Page pointers are 4 KB aligned; their bits 11:0 are ignored.
+
+``cmd_done_valid`` is high for one cycle, in the cycle after the beat carrying the tag's
+completion entry was on ``tlp_data``.
+
+North: APB
+~~~~~~~~~~
+
+``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+``apb_pwdata[31:0]`` in; ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` out. APB3, one
+slave. A transfer starts on ``apb_psel`` alone (the slave does not need to see the setup phase)
+and is answered with exactly one cycle of ``apb_pready``. A transfer takes about 12 ``pclk``
+cycles, since it crosses into ``clk`` and back.
+
+South: test, clock and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ====== ===================================================================
+port                dir   width  meaning
+=================== ===== ====== ===================================================================
+``clk``             in    1      main clock, 900 MHz
+``rst_n``           in    1      core reset, active low, asynchronous assertion
+``test_mode``       in    1      static: any test mode
+``scan_en``         in    1      shift enable
+``scan_in``         in    16     chain inputs
+``scan_out``        out   16     chain outputs
+``mbist_mode``      in    1      static: memory BIST mode
+``mbist_start``     in    1      start the BIST run (one-cycle pulse)
+``mbist_done``      out   1      the run has ended
+``mbist_fail``      out   21     sticky fail flag of each macro
+=================== ===== ====== ===================================================================
+
+``pclk`` (100 MHz, asynchronous to ``clk``) and ``presetn`` are on the north edge.
+
+Contracts on the command front end and buffer manager
+-----------------------------------------------------
+
+1. A command's context message and every page-pointer message it needs are accepted before its
+   first beat is offered on the west port.
+2. A tag is written again (context or page pointer) only after RSCH has retired it on
+   ``cmd_done_valid``.
+3. A command's length is a multiple of 512 bytes, at most 64 KB, so its last beat has
+   ``bm_offset[2:0] = 7``.
+4. At most 32 commands hold a partly filled chunk at once.
+5. The front end starts a read's data transfer only when a CQ entry is set aside for it: the
+   commands outstanding on a CQ never exceed the entries that the host has left free in it. So
+   every command whose data is staged can complete.
+6. Each SQ sends its completions to the CQ given in its ``SQ_CFG`` register, set before the SQ
+   is used.
+
+A beat that breaks contracts 1, 3 or 4 as RSCH can see it (no context for the tag, a chunk that
+does not start at ``bm_offset[2:0] = 0``, a last beat elsewhere than 7, a 33rd open chunk) sets
+``STATUS.CONTRACT``; the outcome of that command is then undefined.
+
+TLP formats
+-----------
+
+Data write
+~~~~~~~~~~
+
+A chunk of tag ``t`` and chunk index ``k`` has byte position ``P = PRP1[11:0] + 256k`` in its
+command's buffer, page ``p = P >> 12``, offset ``o = P[11:0]``. Its address is
+``A = base(p) + o``, where ``base(0) = PRP1`` with bits 11:0 cleared and ``base(p)`` for
+``p >= 1`` is page pointer ``p - 1``. If ``o + 256 <= 4096`` it is sent as one TLP of 64
+dwords. Otherwise it is split into a TLP of ``L1 = (4096 - o) / 4`` dwords at ``A`` and a TLP
+of ``64 - L1`` dwords at ``base(p + 1)``, in that order.
+
+Header dwords (dword 0 first):
+
+===== ======= =====================================================================================
+dword bits    field
+===== ======= =====================================================================================
+0     31:29   fmt = 3'b011 (4DW header with data)
+0     28:24   type = 5'b00000 (memory write)
+0     23:10   zero (TC, attributes, TD, EP, AT)
+0     9:0     length in dwords (64 is 10'd64)
+1     31:16   requester ID, from ``REQ_ID``
+1     15:8    tag, zero
+1     7:4     last byte enable: 4'hF, or 4'h0 for a one-dword TLP
+1     3:0     first byte enable: 4'hF
+2     31:0    address bits 63:32
+3     31:2    address bits 31:2
+3     1:0     zero
+===== ======= =====================================================================================
+
+A TLP of ``L`` dwords is ``4 + L`` dwords long, in ``ceil((4 + L) / 8)`` beats. The first beat
+carries the header in dwords 0 to 3 and payload dwords 0 to 3 in dwords 4 to 7. Payload dword
+``i`` is bytes ``4i`` to ``4i + 3`` of the TLP's data, taken from the staged beats with the same
+bit order as ``bm_data``. ``tlp_last_dw = (4 + L - 1) mod 8``. A whole chunk takes 9 beats with
+``tlp_last_dw = 3``.
+
+Completion entry
+~~~~~~~~~~~~~~~~
+
+One beat, ``tlp_sop`` and ``tlp_eop`` high, ``tlp_last_dw = 7``: a data-write header of length 4
+at ``CQ_BASE[c] + 16 * tail``, then the entry.
+
+===== ======= =====================================================================================
+dword bits    field
+===== ======= =====================================================================================
+4     31:0    DW0 from the context
+5     31:0    zero
+6     15:0    SQ head, the last value from an SQ-head message for the command's SQ (0 after reset)
+6     31:16   SQ identifier: the SQ index
+7     15:0    CID
+7     16      phase of the CQ's current pass (1 on the first pass)
+7     31:17   status, from ``bm_status`` of the last beat
+===== ======= =====================================================================================
+
+The entry follows the command's last data TLP. Data TLPs of other commands may come between a
+command's data TLPs and between its last data TLP and its entry.
+
+Order and throughput
+--------------------
+
+Chunks of one SQ leave in the order they were completed on the west port. Chunks of one command
+leave in order. Among SQs, the arbiter grants by weighted round robin: the queue it last served
+keeps the grant for up to ``weight`` consecutive chunks while it stays eligible, then the next
+eligible queue in index order (wrapping) takes over. A queue with weight 0 is never granted.
+At most one chunk is granted every two cycles.
+
+An SQ is eligible when its list is not empty, ``CTRL.ENABLE`` is set, the credits allow one full
+TLP (1 header, 16 data) by the rule below, and, if its head chunk is the last of its command,
+its CQ has a free entry. A CQ's free entries are ``size - 1`` after setup, fall by one when a last
+chunk for it is granted, and rise by the entries that a head doorbell frees.
+
+Credits are checked and debited for each TLP in the cycle its first beat is loaded for the east
+port: 1 header credit, and ``ceil(L / 4)`` data credits (1 for an entry). With ``w`` = 12 for
+headers and 16 for data, a TLP needing ``n`` may go when ``(limit - (consumed + n)) mod 2^w <=
+2^(w-1)``, or when the infinite flag is set. Until then it waits, and so do all TLPs behind it.
+
+With ``tlp_ready`` held high, enough credits, CQ space and page-aligned buffers, a sustained
+stream of 4 KB reads (128 west beats each) leaves at one read per 146 cycles or better: 16 data
+TLPs of 9 beats and one entry beat, 145 east beats. The header beat of a chunk's first TLP is on
+``tlp_data`` at most 13 cycles after the chunk's last beat was accepted on the west port, when
+nothing else is waiting.
+
+Registers
+---------
+
+APB byte addresses, 32-bit registers. Unlisted addresses read 0 and ignore writes, without error.
+
+=============== ========== ====== ================================================================
+address         name       access fields
+=============== ========== ====== ================================================================
+0x000           CTRL       RW     [0] ENABLE (reset 0)
+0x004           REQ_ID     RW     [15:0] requester ID (reset 0)
+0x008           STATUS     RW1C   [0] CONTRACT, [1] BAD_DOORBELL; [8] CREDITS_SYNCED (read only)
+0x00C           SLOTS      RO     [6:0] free chunk slots
+0x010           CREDIT_PH  RO     [11:0] limit, [27:16] consumed
+0x014           CREDIT_PD  RO     [15:0] limit, [31:16] consumed
+0x018           CONFIG     RO     [7:0] ``NUM_SQ``
+0x100 + 4s      SQ_CFG[s]  RW     [3:0] weight, [13:8] CQ (reset 0); s < ``NUM_SQ``
+0x200 + 8c      CQ_BASE_LO RW     base address bits 31:0 of CQ c
+0x204 + 8c      CQ_BASE_HI RW     base address bits 63:32 of CQ c
+0x400 + 4c      CQ_SIZE[c] RW     [15:0] entries minus 1; a write also sets head and tail to 0,
+                                  phase to 1 and the free count to the size field
+0x500 + 4c      CQ_PTR[c]  RO     [15:0] head, [31:16] tail
+0x600 + 4c      CQ_FREE[c] RO     [15:0] free count, [16] phase
+=============== ========== ====== ================================================================
+
+A CQ is set up (``CQ_BASE``, ``CQ_SIZE``) while no command for it is outstanding. ``CQ_BASE``
+and ``CQ_SIZE`` read back what was written; they are undefined after reset until written.
+
+Where requests meet
+-------------------
+
+=============================================== ===================================================
+case                                            outcome
+=============================================== ===================================================
+bank write and bank read, same bank, same cycle the read goes; the write waits in the write FIFO
+CQ state: entry tail update and head doorbell,  both take effect, in either order and in
+same CQ, in consecutive cycles or the same one  consecutive cycles; in one cycle the tail update
+                                                goes first and the doorbell a cycle later
+two head doorbells to one CQ, consecutive       the second sees the first's head; the free count
+                                                rises by the sum
+APB ``CQ_SIZE`` write and a doorbell or entry   order free; the contract keeps CQ setup away from
+on the same CQ                                  traffic
+context write and context read of one tag       excluded by contract 2; a write and a read of
+                                                different tags in one cycle both happen
+page-pointer write and a page-pointer read of   the read goes; the message waits (``cmd_ready``
+the same macro                                  may fall)
+credit-limit update and debit in one cycle      the check uses the limit held before the update;
+                                                the debit counts, and the new limit applies from
+                                                the next cycle
+CQ reservation (grant) and head doorbell on the both apply in the same cycle
+same CQ in one cycle
+slot freed and slot taken in one cycle          both; a freed slot can be taken again from the
+                                                next cycle
+=============================================== ===================================================
+
+Resets
+------
+
+========================= ====================================================================
+event                     what is seen
+========================= ====================================================================
+``rst_n`` low             within 3 ``clk`` cycles ``bm_ready``, ``cmd_ready``, ``tlp_valid`` and
+                          ``cmd_done_valid`` are low, and stay low during the reset; a TLP in
+                          progress is cut without ``tlp_eop``; all queues, tags and slots are
+                          dropped; registers return to reset values
+``rst_n`` high            after the synchroniser (2 cycles), and 2 more cycles for the ``fc_``
+                          registers, credits are loaded from the ``fc_`` inputs; ``bm_ready``
+                          and ``cmd_ready`` rise within 6 cycles of the release
+APB during a core reset   completes with ``apb_pslverr`` high and no effect
+``presetn`` low           the APB slave is idle; an access in progress is dropped
+``presetn`` high          an access starting in the first cycle after release is answered
+========================= ====================================================================
+
+The link sees no credit overrun across a core reset: RSCH's consumed counts restart from the
+link's.
+
+Test modes
+----------
+
+With ``test_mode`` high, ``bm_ready``, ``cmd_ready`` and ``tlp_valid`` are low and no input pin
+is captured. In ``bist`` mode (``mbist_mode`` high too), a one-cycle ``mbist_start`` clears the
+fail flags and ``mbist_done``, runs the three groups, and raises ``mbist_done`` after 3,848
+cycles. ``mbist_fail[i]`` is set if macro ``i`` (numbered as in the specification's memory table)
+returned a wrong word. At most 10 macros are enabled in any cycle.
