@@ -141,8 +141,11 @@ Contracts on the command front end and buffer manager
    ``bm_offset[2:0] = 7``.
 4. At most 32 commands hold a partly filled chunk at once.
 5. The front end starts a read's data transfer only when a CQ entry is set aside for it: the
-   commands outstanding on a CQ never exceed the entries that the host has left free in it. So
-   every command whose data is staged can complete.
+   commands outstanding on a CQ never exceed the entries that the host has left free in it.
+   RSCH's own CQ gate already keeps entries from being overwritten. This contract keeps the
+   slots moving: without it, last chunks of a CQ that the host does not drain hold slots, and
+   when the slots run out ``bm_ready`` falls for every command, including beats that continue
+   an open chunk, so the whole block stalls.
 6. Each SQ sends its completions to the CQ given in its ``SQ_CFG`` register, set before the SQ
    is used.
 
@@ -221,6 +224,8 @@ An SQ is eligible when its list is not empty, ``CTRL.ENABLE`` is set, the credit
 TLP (1 header, 16 data) by the rule below, and, if its head chunk is the last of its command,
 its CQ has a free entry. A CQ's free entries are ``size - 1`` after setup, fall by one when a last
 chunk for it is granted, and rise by the entries that a head doorbell frees.
+A head doorbell whose new head lies beyond the CQ's tail, or above its size field, is dropped
+and sets ``STATUS.BAD_DOORBELL``.
 
 Credits are checked and debited for each TLP in the cycle its first beat is loaded for the east
 port: 1 header credit, and ``ceil(L / 4)`` data credits (1 for an entry). With ``w`` = 12 for
@@ -285,6 +290,8 @@ CQ reservation (grant) and head doorbell on the both apply in the same cycle
 same CQ in one cycle
 slot freed and slot taken in one cycle          both; a freed slot can be taken again from the
                                                 next cycle
+chunk linked to an SQ and the same SQ popped    both; when the popped chunk was the only one, the
+in one cycle                                    linked chunk becomes head and tail
 =============================================== ===================================================
 
 Resets

@@ -152,7 +152,9 @@ gives one TLP of 64 dwords (9 beats) or, when it crosses a 4 KB boundary, two TL
 ``L1 = (4096 - offset) / 4`` and ``64 - L1`` dwords. The slot is freed when its last beat has
 been read.
 
-After the last chunk of a command the completion builder's entry TLP follows: 4DW header and
+For a last chunk the builder sends the entry request (``cpl_req_*``) to the completion
+builder in cycle 7, once the context is out, so the entry is ready long before the header check
+of the chunk's first TLP. After the last chunk of a command the completion builder's entry TLP follows: 4DW header and
 one 16-byte entry, exactly one beat. Its tag is retired on ``cmd_done_valid`` in the cycle after
 that beat is on the east port.
 
@@ -222,6 +224,12 @@ frees. The arbiter only grants a last chunk whose CQ count is not zero. Since el
 registered from the state after the previous grant, and grants are two cycles apart, no queue,
 CQ entry or credit is used twice.
 
+Both flags that gate the next grant, a CQ's ``cq_space`` and the builder's ``builder_room``,
+are loaded in the same edge as the count they summarise, from its next value. A flag that
+lagged its count by one cycle would let the grant two cycles later take a CQ entry or a job
+place that no longer exists, as the grant pipeline model shows. ``credit_ok`` may lag, because
+the check at the header is exact.
+
 CQ state pipeline
 ~~~~~~~~~~~~~~~~~
 
@@ -230,8 +238,8 @@ of them go through one two-stage pipeline: entry builds (tail advance) first, th
 doorbells, then APB accesses, one request a cycle. Stage 1 reads the word; stage 2 computes and
 writes it. A request in stage 1 for the CQ that stage 2 is writing takes stage 2's new word
 instead of the macro's output, so every pair of updates to one CQ in consecutive cycles, in
-either order, sees the other. A doorbell that moves the head past the tail is dropped and sets
-``STATUS.BAD_DOORBELL``.
+either order, sees the other. A doorbell that moves the head past the tail, or whose head is
+above the size field, is dropped and sets ``STATUS.BAD_DOORBELL``.
 
 Completion entry
 ~~~~~~~~~~~~~~~~
@@ -405,11 +413,12 @@ builder, ready_queue ``desc_ren``, ``desc_raddr[5:0]``; back ``desc_rdata[63:0]`
                                                                                         cycle
 arbiter, builder     ``grant_valid``, ``grant_sq[5:0]``, ``grant_slot[5:0]``,            grant register (cycle 4),
                      ``grant_cq[5:0]``, ``grant_last``                                  read in cycle 5
-builder, arbiter     ``builder_room``                                                   registered: fewer than
-                                                                                        four grants held
+builder, arbiter     ``builder_room``                                                   registered from the next
+                                                                                        count: fewer than four
+                                                                                        grants held
 arbiter, completion  ``rsv_valid``, ``rsv_cq[5:0]``                                     in the grant cycle
-completion, arbiter  ``cq_space[63:0]``                                                 registered: free count
-                                                                                        not zero
+completion, arbiter  ``cq_space[63:0]``                                                 registered from the next
+                                                                                        free count, same edge
 credit, arbiter      ``credit_ok``                                                      registered
 builder, credit      ``debit_valid``, ``debit_pd[4:0]``; back ``debit_ok``               same cycle
 builder, completion  ``cpl_req_valid``, ``cpl_req_cq[5:0]``, ``cpl_req_sq[5:0]``,        one per last chunk, in
