@@ -1,0 +1,3 @@
+# Settings with signals routed above M7
+set signal_layers M2-M9
+set clock_layers M4-M9
