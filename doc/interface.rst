@@ -66,7 +66,8 @@ The widths are those of scaled flow control (12-bit header and 16-bit data count
 that does not scale extends its 8-bit and 12-bit counters to these widths. All ``fc_`` inputs
 are driven continuously with the link's current values, including while RSCH is in reset; the
 link's credit state is not reset by ``rst_n``. RSCH takes new limits and flags in the cycle after
-``fc_valid`` is sampled. It reads the consumed counts only to get back in step after a core
+``fc_valid`` is sampled, and reads the limit and flag inputs at no other time except the resync
+after a core reset. A value that changes without ``fc_valid`` is therefore not used. It reads the consumed counts only to get back in step after a core
 reset (see `Resets`_).
 
 North: command front end
@@ -218,7 +219,7 @@ Chunks of one SQ leave in the order they were completed on the west port. Chunks
 leave in order. Among SQs, the arbiter grants by weighted round robin: the queue it last served
 keeps the grant for up to ``weight`` consecutive chunks while it stays eligible, then the next
 eligible queue in index order (wrapping) takes over. A queue with weight 0 is never granted.
-At most one chunk is granted every two cycles.
+At most one chunk is granted every four cycles.
 
 An SQ is eligible when its list is not empty, ``CTRL.ENABLE`` is set, the credits allow one full
 TLP (1 header, 16 data) by the rule below, and, if its head chunk is the last of its command,
@@ -307,10 +308,19 @@ event                     what is seen
 ``rst_n`` high            after the synchroniser (2 cycles), and 2 more cycles for the ``fc_``
                           registers, credits are loaded from the ``fc_`` inputs; ``bm_ready``
                           and ``cmd_ready`` rise within 6 cycles of the release
-APB during a core reset   completes with ``apb_pslverr`` high and no effect
+APB during a core reset   an access that starts during a core reset, or within 4 ``pclk``
+                          cycles after its release, completes with ``apb_pslverr`` high and no
+                          effect; a later access completes normally
 ``presetn`` low           the APB slave is idle; an access in progress is dropped
 ``presetn`` high          an access starting in the first cycle after release is answered
 ========================= ====================================================================
+
+``rst_n`` is held low for at least 3 ``clk`` cycles and ``presetn`` for at least 3 ``pclk``
+cycles. After a core reset ``CTRL``, ``REQ_ID``, ``STATUS`` and every ``SQ_CFG`` read 0, and
+every ``CQ_FREE`` reads 0 until its ``CQ_SIZE`` is written, so no CQ takes entries before it is
+set up again. ``CQ_PTR`` is undefined until then. In test modes each reset pin acts directly:
+``rst_n`` low returns ``mbist_done`` and ``mbist_fail`` to 0, and ``presetn`` low returns
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` to 0, at the next rising edge of ``clk``.
 
 The link sees no credit overrun across a core reset: RSCH's consumed counts restart from the
 link's.

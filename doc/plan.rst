@@ -143,7 +143,7 @@ it in the tag's entry of the open-chunk table. Beat ``b`` of a chunk is written 
 the slot's address. When beat 7 is written, the descriptor is written to the descriptor macro
 and the slot is linked to the tail of the list of the tag's SQ.
 
-The arbiter picks one SQ every two cycles at most, by weighted round robin over the eligible
+The arbiter picks one SQ every four cycles at most, by weighted round robin over the eligible
 queues, and pops the head chunk of its list. The TLP builder then reads the descriptor, the
 context and the page pointers, computes the host address, splits the chunk at a 4 KB boundary
 when needed, and builds the 4DW memory-write header. It reads the chunk's beats from the banks,
@@ -221,8 +221,11 @@ CQ space
 Every CQ has a free count in flops, ``entries - 1`` after setup. The grant of a command's last
 chunk decrements its CQ's count in the grant cycle, and a head doorbell adds the entries it
 frees. The arbiter only grants a last chunk whose CQ count is not zero. Since eligibility is
-registered from the state after the previous grant, and grants are two cycles apart, no queue,
-CQ entry or credit is used twice.
+registered from the state after the previous grant, and grants are at least four cycles apart,
+no queue, CQ entry or credit is used twice. Four cycles give the ready queue two cycles to pop
+(it registers the head, then takes the successor) and the builder one cycle to count the grant
+before the next eligibility is formed. A 4 KB read needs 17 grants in 146 cycles, and four-cycle
+spacing allows 36.
 
 Both flags that gate the next grant, a CQ's ``cq_space`` and the builder's ``builder_room``,
 are loaded in the same edge as the count they summarise, from its next value. A flag that

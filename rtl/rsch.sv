@@ -2,7 +2,7 @@
 // on the east port as memory-write TLPs, each command followed by its completion entry. This
 // level holds the reset synchronisers, the test clock mux for the APB domain and the units.
 module rsch #(
-  parameter int NUM_SQ = 32
+  parameter int NUM_SQ = 16
 ) (
   // West: buffer manager
   input  logic         bm_valid,

@@ -4,7 +4,7 @@
 // queue in index order takes over. Grants are at least four cycles apart, so the eligibility
 // behind a grant always comes from the state after the previous grant.
 module rsch_arbiter #(
-  parameter int NUM_SQ = 32
+  parameter int NUM_SQ = 16
 ) (
   input  logic                clk,
   input  logic                rst,

@@ -4,7 +4,7 @@
 // are for one CQ. Entry addresses and freed entry counts are finished from registers in stage 3,
 // and free counts, kept in flops, take a doorbell's entries in stage 4.
 module rsch_completion #(
-  parameter int NUM_SQ = 32
+  parameter int NUM_SQ = 16
 ) (
   input  logic         clk,
   input  logic         rst,

@@ -1,9 +1,10 @@
 // Ready queue. Complete chunks are linked in one list per SQ, with head, tail and the head's
 // last-chunk flag per SQ and a next pointer per slot, all in flops. The next pointer of a slot
-// carries the last-chunk flag of the slot it points to, so a pop needs one lookup. Descriptor
-// bodies are written to the descriptor macro on link and read by the TLP builder.
+// carries the last-chunk flag of the slot it points to, so a pop reads the new head and its
+// flag in one lookup. Descriptor bodies are written to the descriptor macro on link and read
+// by the TLP builder.
 module rsch_ready_queue #(
-  parameter int NUM_SQ = 32
+  parameter int NUM_SQ = 16
 ) (
   input  logic                clk,
   input  logic                rst,

@@ -3,7 +3,7 @@
 // completion builder on the cfg_ port. After a core reset no request is served until the APB
 // side has seen core_in_reset and its request is low.
 module rsch_regs #(
-  parameter int NUM_SQ = 32
+  parameter int NUM_SQ = 16
 ) (
   input  logic                clk,
   input  logic                rst,

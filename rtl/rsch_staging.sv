@@ -1,6 +1,6 @@
-// Staging banks. Bank b holds beat b of the chunk in slot a, at address a. A read takes its bank
-// and the write to that bank waits, and the read data is selected from the eight banks in the
-// cycle after the read edge and registered.
+// Staging banks. Bank b holds beat b of the chunk in slot a, at address a. A read has priority
+// over a write to the same bank, which then waits in the ingress write FIFO. The read data is
+// selected from the eight banks in the cycle after the read edge and registered.
 module rsch_staging (
   input  logic         clk,
   input  logic         rst,
