@@ -44,3 +44,28 @@ reason = "scan chains are stitched by placement, so the RTL leaves scan_in unrea
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the slave starts a transfer on apb_psel alone, as the interface description states, so penable is never needed"
+
+# Modes, each with its own constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/rsch_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsch_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rsch_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rsch_bist.sdc"]
+
+# Ports the specification gives no budget (test control, BIST, clocks and resets)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
