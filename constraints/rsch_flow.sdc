@@ -17,3 +17,9 @@ port_budget presetn $clk_outside [expr {0.4 * $clk_period}]
 # test_mode is static, so the gating checks that the timer infers on the mux gates would only
 # make the flow delay test_mode by half a period.
 set_disable_inferred_clock_gating [get_cells u_pclk_mux.*]
+
+# BIST collars
+# mbist_mode selects the collar muxes on every macro pin and is static in every mode. Held at 0
+# here, the flow closes the functional paths through the collars; the bist constraints time the
+# sequencer's paths at sign-off.
+set_case_analysis 0 [get_ports mbist_mode]

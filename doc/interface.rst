@@ -317,8 +317,9 @@ APB during a core reset   an access that starts during a core reset, or within 4
 
 ``rst_n`` is held low for at least 3 ``clk`` cycles and ``presetn`` for at least 3 ``pclk``
 cycles. After a core reset ``CTRL``, ``REQ_ID``, ``STATUS`` and every ``SQ_CFG`` read 0, and
-every ``CQ_FREE`` reads 0 until its ``CQ_SIZE`` is written, so no CQ takes entries before it is
-set up again. ``CQ_PTR`` is undefined until then. In test modes each reset pin acts directly:
+the free count of every ``CQ_FREE`` reads 0 until its ``CQ_SIZE`` is written, so no CQ takes
+entries before it is set up again. ``CQ_PTR`` and the phase bit of ``CQ_FREE`` are undefined
+until then. In test modes each reset pin acts directly:
 ``rst_n`` low returns ``mbist_done`` and ``mbist_fail`` to 0, and ``presetn`` low returns
 ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` to 0, at the next rising edge of ``clk``.
 

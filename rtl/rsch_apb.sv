@@ -125,7 +125,10 @@ module rsch_apb (
 
   // Read data, held by the clk side until the acknowledge falls
   always_ff @(posedge pclk) begin
-    if (state == REQUEST && ack_sync) begin
+    if (prst) begin
+      apb_prdata <= '0;
+    end
+    else if (state == REQUEST && ack_sync) begin
       apb_prdata <= ack_rdata;
     end
   end

@@ -67,7 +67,9 @@ module rsch_mbist (
     end
   end
 
-  assign bist_mode = mode_q;
+  // The collar select comes straight from the static mode pin, so that case analysis holds it in
+  // every mode and no register drives the muxes on the macro pins.
+  assign bist_mode = mbist_mode;
   assign start = mode_q && start_q;
 
   // Address range and direction of the current element

@@ -266,6 +266,7 @@ module rsch_tb;
   int fc_update_percent = 100;
   int fc_spurious_percent = 2;
   bit fc_suppress = 1'b0;
+  int fc_noise_percent = 0;
   bit manual_pending = 1'b0;
   int manual_ph_limit = 0;
   int manual_pd_limit = 0;
@@ -723,6 +724,14 @@ module rsch_tb;
     fc_pd_limit = 16'(adv_pd_limit);
     fc_ph_infinite = adv_ph_infinite;
     fc_pd_infinite = adv_pd_infinite;
+
+    // Limits far above the advertised ones, without fc_valid, which RSCH must not take
+    if (!send && fc_noise_percent > 0 && chance(fc_noise_percent)) begin
+      fc_ph_limit = 12'(adv_ph_limit + random_range(64, 1024));
+      fc_pd_limit = 16'(adv_pd_limit + random_range(1024, 16384));
+      fc_ph_infinite = random32() & 1;
+      fc_pd_infinite = random32() & 1;
+    end
     fc_ph_consumed = 12'(link_ph_consumed);
     fc_pd_consumed = 16'(link_pd_consumed);
   endfunction
@@ -1394,6 +1403,44 @@ module rsch_tb;
       core_low_edges = 0;
     end
     core_sampled_high = rst_n;
+  end
+
+  // The simulator leaves the block's combinational logic stale after a pin is written from a
+  // class method, until the next clock event. The reset pins act through such logic in test
+  // modes, so they are pulled low from module processes there.
+  bit scan_core_reset = 1'b0;
+  bit scan_apb_reset = 1'b0;
+
+  always @(posedge scan_core_reset) begin
+    rst_n = 1'b0;
+  end
+
+  always @(posedge scan_apb_reset) begin
+    presetn = 1'b0;
+  end
+
+  // Every rst_n pulse of the bench lasts at least 3 clk cycles, and every presetn pulse 3 pclk cycles
+  realtime core_fall_time = 0.0;
+  realtime apb_fall_time = 0.0;
+
+  always @(negedge rst_n) begin
+    core_fall_time = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    if ($realtime - core_fall_time < 3.0 * clk_period) begin
+      fail($sformatf("bench: rst_n pulse of %0.3f ns, under 3 clk cycles", $realtime - core_fall_time));
+    end
+  end
+
+  always @(negedge presetn) begin
+    apb_fall_time = $realtime;
+  end
+
+  always @(posedge presetn) begin
+    if ($realtime - apb_fall_time < 3.0 * pclk_period) begin
+      fail($sformatf("bench: presetn pulse of %0.3f ns, under 3 pclk cycles", $realtime - apb_fall_time));
+    end
   end
 
   // The APB master changes its signals and reads pready at the falling edge of pclk. The test

@@ -162,8 +162,7 @@
       rst_n = 1'b1;
     endtask
 
-    // The core-in-reset flag reaches the APB side through a synchroniser, so an access that starts
-    // within about two pclk cycles of the rst_n release may still be answered with pslverr
+    // An access that starts within 4 pclk cycles of the rst_n release may be answered with pslverr
     static task wait_apb_after_core_reset();
       #(4 * pclk_period);
     endtask
@@ -184,6 +183,7 @@
       test_mode = 1'b0;
       mbist_mode = 1'b0;
       wait_cycles(10);
+      #(3 * pclk_period);
       @(negedge pclk);
       #(pclk_phase());
       presetn = 1'b1;
@@ -579,6 +579,7 @@
       fc_spurious_percent = 5;
       ready_drop_percent = 5;
       functional_start();
+      fc_noise_percent = 100;
       configure(2, 1, 32, 32, 4, 4);
       s = used_sq[0];
 
@@ -1016,6 +1017,14 @@
       ready_drop_percent = 10;
       functional_start();
       configure(6, 3, 8, 32, 1, 4);
+
+      // a free count in every CQ, which the first core reset must clear
+      for (int c = 0; c < 64; c++) begin
+        if (cq_entries[c] == 0) begin
+          apb_write(12'h400 + 12'(4 * c), 32'(random_range(1, 16'hFFFF)));
+        end
+      end
+      apb_sync();
       tag_lifo = 1'b1;
       bm_mode = 1;
       bm_gap_percent = 10;
@@ -1063,6 +1072,18 @@
         wait_apb_after_core_reset();
         apb_check(REQ_ID, 32'hFFFF, apb_error_of[id] ? 32'h0 : written,
                   "REQ_ID after a write at the core reset release (pslverr means no effect)");
+        if (r == 0) begin
+          stall_limit = 20000;
+          apb_check(CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after a core reset");
+          apb_check(STATUS, 32'h3, 32'h0, "STATUS after a core reset");
+          for (int q = 0; q < num_sq; q++) begin
+            apb_check(12'h100 + 12'(4 * q), 32'hFFFF_FFFF, 32'h0, $sformatf("SQ_CFG[%0d] after a core reset", q));
+          end
+          for (int c = 0; c < 64; c++) begin
+            apb_check(12'h600 + 12'(4 * c), 32'hFFFF, 32'h0, $sformatf("CQ_FREE[%0d] free count after a core reset", c));
+          end
+          apb_sync();
+        end
         restore_configuration();
         apb_check(STATUS, 32'h100, 32'h100, "STATUS.CREDITS_SYNCED");
         apb_check(CREDIT_PH, 32'h0FFF_0FFF, {4'd0, 12'(link_ph_consumed), 4'd0, 12'(adv_ph_limit)},
@@ -1070,6 +1091,8 @@
         apb_check(CREDIT_PD, 32'hFFFF_FFFF, {16'(link_pd_consumed), 16'(adv_pd_limit)}, "CREDIT_PD after the core reset");
         apb_sync();
         bm_hold = 1'b0;
+        last_activity = cycle;
+        stall_limit = 4000;
 
         // no fc_valid for a while, so the limits loaded at the release must serve
         fork
@@ -1091,6 +1114,12 @@
       partner_auto(32, 512, 8, 60);
       link_init(int'(random32()), int'(random32()));
       ready_drop_percent = 10;
+
+      // APB read data from functional mode, cleared by presetn in test mode
+      functional_start();
+      test_mode_apb_reset();
+      core_reset_assert();
+      presetn = 1'b0;
       functional_start();
       configure(4, 2, 16, 32, 1, 4);
       spare = 0;
@@ -1144,7 +1173,7 @@
         @(posedge pclk);
         #(random_range(1, 30) / 10.0);
         rst_n = 1'b0;
-        #(clk_period * random_range(1, 3) + clk_phase());
+        #(clk_period * 3 + clk_phase());
         rst_n = 1'b1;
         apb_sync();
         wait_core_ready();
@@ -1158,13 +1187,67 @@
       stop_generator();
     endtask
 
+    // In test modes presetn low clears the APB outputs at the next rising edge of clk, since the
+    // APB domain runs on clk. They must still hold at the falling edge before it.
+    static task test_mode_apb_reset();
+      logic [31:0] held;
+      @(negedge clk);
+      #(clk_period / 4.0);
+      test_mode = 1'b1;
+      wait_cycles(6);
+      held = apb_prdata;
+      $display("apb_reset: apb_prdata %h before presetn in test mode", held);
+      @(posedge clk);
+      #(clk_period * random_range(10, 40) / 100.0);
+      scan_apb_reset = 1'b1;
+      @(negedge clk);
+      #(clk_period / 10.0);
+      if (apb_prdata !== held || apb_pready !== 1'b0 || apb_pslverr !== 1'b0) begin
+        fail($sformatf("apb: presetn in test mode changed prdata %h pready %b pslverr %b at a falling edge of clk",
+                       apb_prdata, apb_pready, apb_pslverr));
+      end
+      @(posedge clk);
+      #(clk_period / 10.0);
+      if (apb_prdata !== 32'h0 || apb_pready !== 1'b0 || apb_pslverr !== 1'b0) begin
+        fail($sformatf("apb: presetn in test mode left prdata %h pready %b pslverr %b after the next rising edge of clk",
+                       apb_prdata, apb_pready, apb_pslverr));
+      end
+      #(3 * pclk_period);
+      presetn = 1'b1;
+      scan_apb_reset = 1'b0;
+    endtask
+
+    // In test modes rst_n low clears mbist_done and mbist_fail at the next rising edge of clk
+    static task test_mode_core_reset();
+      logic [20:0] flags;
+      flags = mbist_fail;
+      @(posedge clk);
+      #(clk_period * random_range(10, 40) / 100.0);
+      scan_core_reset = 1'b1;
+      @(negedge clk);
+      #(clk_period / 10.0);
+      if (mbist_done !== 1'b1 || mbist_fail !== flags) begin
+        fail("mbist: rst_n in test mode changed mbist_done or mbist_fail before a rising edge of clk");
+      end
+      @(posedge clk);
+      #(clk_period / 10.0);
+      if (mbist_done !== 1'b0 || mbist_fail !== 21'd0) begin
+        fail($sformatf("mbist: rst_n in test mode left mbist_done %b mbist_fail %h after the next rising edge of clk",
+                       mbist_done, mbist_fail));
+      end
+      scan_core_reset = 1'b0;
+      wait_cycles(3);
+    endtask
+
     // Memory BIST clean run, then a fault in every macro
     static task test_mbist();
       int cycles;
+      watchdog_cycles = 23 * 6100 + 20000;
+
       test_mode = 1'b1;
       mbist_mode = 1'b1;
-      watchdog_cycles = 23 * 6100 + 20000;
       wait_cycles(8);
+      #(3 * pclk_period);
       @(negedge pclk);
       #(pclk_phase());
       presetn = 1'b1;
@@ -1199,9 +1282,9 @@
       end
       rsch_fault_pkg::fault_index = -1;
       $display("mbist: every macro's fault was flagged alone");
+      test_mode_core_reset();
 
       // back in functional mode, with whatever BIST left in the macros
-      core_reset_assert();
       presetn = 1'b0;
       test_mode = 1'b0;
       mbist_mode = 1'b0;
@@ -1242,6 +1325,7 @@
       ready_burst_max = random_range(1, 6);
       functional_start();
       configure(random_range(3, 10), random_range(2, 6), 2, 16, 1, 15);
+      fc_noise_percent = 20;
       bm_mode = 1;
       bm_gap_percent = random_range(0, 30);
       cmd_gap_percent = random_range(0, 30);
@@ -1404,18 +1488,25 @@
       expect_contract(1'b0, "STATUS.CONTRACT after clearing");
       contract_reset();
 
-      // a beat for a tag whose command has ended, without a new context
-      east_ignore = 1'b0;
-      create_when_room(s, 2, 0, uid, random_range(112, 127));
-      begin
-        int old_tag;
-        old_tag = commands[uid].tag;
-        wait_retired(uid, 3000, "contract reused tag");
+      // a beat for every tag after its command has ended, without a new context, 16 tags between resets
+      generator_live = 16;
+      for (int group = 0; group < 8; group++) begin
+        east_ignore = 1'b0;
+        for (int t = 16 * group; t < 16 * group + 16; t++) begin
+          void'(post_create(used_sq[t % 2], 2, 0, t, -1));
+        end
+        wait_quiet(8000, "contract tags");
         east_ignore = 1'b1;
-        raw_beat(old_tag, 0, 1'b0);
+        for (int t = 16 * group; t < 16 * group + 16; t++) begin
+          raw_beat(t, 0, 1'b0);
+          wait_cycles(20);
+          apb_check(STATUS, 32'h1, 32'h1,
+                    $sformatf("STATUS.CONTRACT after a beat for retired tag %0d without a new context", t));
+          apb_write(STATUS, 32'h1);
+          apb_sync();
+        end
+        contract_reset();
       end
-      expect_contract(1'b1, "STATUS.CONTRACT after a beat for a retired tag without a new context");
-      contract_reset();
 
       // a command starting at bm_offset 3
       east_ignore = 1'b1;

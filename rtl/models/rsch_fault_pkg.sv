@@ -43,38 +43,54 @@ package rsch_fault_pkg;
     return value;
   endfunction
 
-  // BIST index from the model's hierarchical name, -1 outside the block
+  // Path without the backslashes and spaces of escaped names
+  function automatic string plain_path(string text);
+    string result;
+    result = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] != "\\" && text[i] != " ") begin
+        result = {result, string'(text[i])};
+      end
+    end
+    return result;
+  endfunction
+
+  // BIST index from the model's hierarchical name, -1 outside the block. A flat netlist keeps
+  // the RTL path inside one escaped name (\u_staging.bank[0].u_sram.u_macro), and may add a
+  // prefix to it, so the unit names are matched without the dot in front.
   function automatic int bist_index(string path);
+    string name;
     int number;
-    number = last_index(path);
+    name = plain_path(path);
+    number = last_index(name);
 
     // Staging banks
-    if (contains(path, ".u_staging.")) begin
+    if (contains(name, "u_staging.")) begin
       return (number >= 0 && number < 8) ? number : -1;
     end
 
     // Context pair and page pointers
-    if (contains(path, ".u_tlp_builder.")) begin
-      if (contains(path, ".u_context_low.")) begin
+    if (contains(name, "u_tlp_builder.")) begin
+      if (contains(name, "u_context_low.")) begin
         return 16;
       end
-      if (contains(path, ".u_context_high.")) begin
+      if (contains(name, "u_context_high.")) begin
         return 17;
       end
       return (number >= 0 && number < 8) ? 8 + number : -1;
     end
 
     // Descriptor
-    if (contains(path, ".u_ready_queue.")) begin
+    if (contains(name, "u_ready_queue.")) begin
       return 18;
     end
 
     // CQ base and state
-    if (contains(path, ".u_completion.")) begin
-      if (contains(path, ".u_cq_base.")) begin
+    if (contains(name, "u_completion.")) begin
+      if (contains(name, "u_cq_base.")) begin
         return 19;
       end
-      if (contains(path, ".u_cq_state.")) begin
+      if (contains(name, "u_cq_state.")) begin
         return 20;
       end
     end
