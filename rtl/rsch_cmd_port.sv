@@ -1,7 +1,7 @@
 // Command port. Messages from the command front end are registered at the port. Context and
 // SQ-head messages are always taken, so they are written straight from the port register, which
 // lets the ingress see a tag's SQ index before the command's first west beat. Page-pointer and
-// CQ head doorbell messages wait in a four-entry FIFO until their unit takes them.
+// CQ head doorbell messages wait in a four-message FIFO until their unit takes them.
 module rsch_cmd_port (
   input  logic         clk,
   input  logic         rst,
@@ -48,7 +48,7 @@ module rsch_cmd_port (
   localparam logic [1:0] TYPE_PAGE = 2'd1;
   localparam logic [1:0] TYPE_DOORBELL = 2'd2;
   localparam logic [1:0] TYPE_SQ_HEAD = 2'd3;
-  localparam int DEPTH = 4;
+  localparam int QUEUE_DEPTH = 3;
 
   // One FIFO entry, a page pointer or a doorbell
   typedef struct packed {
@@ -68,10 +68,16 @@ module rsch_cmd_port (
 
   logic         push;
   logic         pop;
-  message_t     fifo [DEPTH];
+  message_t     incoming;
+  message_t     queue [QUEUE_DEPTH];
   logic [1:0]   write_pointer;
   logic [1:0]   read_pointer;
-  logic [2:0]   fifo_count;
+  logic [1:0]   queue_count;
+  logic         head_valid;
+  logic         head_free;
+  logic         from_queue;
+  logic         to_head;
+  logic         to_queue;
   logic [2:0]   fifo_used;
   message_t     head;
 
@@ -114,49 +120,67 @@ module rsch_cmd_port (
   assign sqh_head = port_data[15:0];
 
   // Page-pointer and doorbell FIFO
+  // The head has a register of its own, so the page-pointer macros and the CQ state pipeline
+  // see a flop rather than the queue's read mux. A message goes straight to the head when
+  // nothing waits before it, and up to three more wait behind it.
   assign push = port_valid && (port_type == TYPE_PAGE || port_type == TYPE_DOORBELL);
-  assign head = fifo[read_pointer];
-  assign pop = fifo_count != 3'd0 && (head.doorbell ? dbl_ready : pp_ready);
+  assign incoming = {port_type == TYPE_DOORBELL, port_tag, port_index, port_data[63:0]};
+
+  assign pop = head_valid && (head.doorbell ? dbl_ready : pp_ready);
+  assign head_free = !head_valid || pop;
+  assign from_queue = head_free && queue_count != 2'd0;
+  assign to_head = head_free && queue_count == 2'd0 && push;
+  assign to_queue = push && !to_head;
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      fifo[write_pointer].doorbell <= port_type == TYPE_DOORBELL;
-      fifo[write_pointer].tag <= port_tag;
-      fifo[write_pointer].index <= port_index;
-      fifo[write_pointer].data <= port_data[63:0];
+    if (to_queue) begin
+      queue[write_pointer] <= incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (from_queue) begin
+      head <= queue[read_pointer];
+    end
+    else if (to_head) begin
+      head <= incoming;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      head_valid <= 1'b0;
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
-      fifo_count <= 3'd0;
+      queue_count <= 2'd0;
     end
     else begin
-      if (push) begin
-        write_pointer <= write_pointer + 2'd1;
+      if (head_free) begin
+        head_valid <= from_queue || to_head;
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+      if (to_queue) begin
+        write_pointer <= write_pointer == 2'd2 ? 2'd0 : write_pointer + 2'd1;
       end
-      fifo_count <= fifo_count + 3'(push) - 3'(pop);
+      if (from_queue) begin
+        read_pointer <= read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
+      end
+      queue_count <= queue_count + 2'(to_queue) - 2'(from_queue);
     end
   end
 
-  assign pp_we = fifo_count != 3'd0 && !head.doorbell;
+  assign pp_we = head_valid && !head.doorbell;
   assign pp_tag = head.tag;
   assign pp_index = head.index[3:0];
   assign pp_data = head.data;
 
-  assign dbl_valid = fifo_count != 3'd0 && head.doorbell;
+  assign dbl_valid = head_valid && head.doorbell;
   assign dbl_cq = head.index;
   assign dbl_head = head.data[15:0];
 
   // Ready for two more messages
   // cmd_ready is registered, so two messages may still arrive after it falls. The count
   // assumes that both go to the FIFO.
-  assign fifo_used = fifo_count + 3'(push);
+  assign fifo_used = 3'(head_valid) + 3'(queue_count) + 3'(push);
 
   always_ff @(posedge clk) begin
     if (rst) begin

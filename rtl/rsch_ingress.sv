@@ -1,7 +1,7 @@
 // West-port writer. A beat accepted from the buffer manager is registered, gets its chunk slot
 // from the tag's open-chunk entry (the first beat of a chunk takes a slot from the free list),
-// and waits in a four-entry write FIFO whose head writes bank b of the slot for beat b. When beat
-// 7 is written, the chunk's descriptor is linked to the list of the SQ stored for its tag.
+// and waits in a four-beat write FIFO whose head register writes bank b of the slot for beat b.
+// When beat 7 is written, the chunk's descriptor is linked to the list of the SQ of its tag.
 module rsch_ingress (
   input  logic         clk,
   input  logic         rst,
@@ -39,7 +39,7 @@ module rsch_ingress (
   output logic [6:0]   free_slots
 );
 
-  localparam int DEPTH = 4;
+  localparam int QUEUE_DEPTH = 3;
 
   // One write FIFO entry: the beat, its bank and slot, and the descriptor fields used at beat 7
   typedef struct packed {
@@ -89,11 +89,18 @@ module rsch_ingress (
   logic [6:0]   free_count;
   logic [6:0]   open_count;
 
-  beat_t        fifo [DEPTH];
-  logic [DEPTH-1:0] entry_clk;
+  beat_t        incoming;
+  beat_t        queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] entry_clk;
   logic [1:0]   write_pointer;
   logic [1:0]   read_pointer;
-  logic [2:0]   fifo_count;
+  logic [1:0]   queue_count;
+  logic         head_clk;
+  logic         head_valid;
+  logic         head_free;
+  logic         from_queue;
+  logic         to_head;
+  logic         to_queue;
   logic         pop;
   beat_t        head;
 
@@ -264,11 +271,29 @@ module rsch_ingress (
     end
   end
 
-  // Write FIFO, one clock gate per entry
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : fifo_entry
+  // Write FIFO
+  // The head has a register of its own, so the bank pins see a flop rather than the queue's
+  // read mux. A beat goes straight to the head when nothing waits before it, which keeps the
+  // bank write in cycle 2. Up to three more beats wait behind the head, each entry gated.
+  assign incoming.data = port_data;
+  assign incoming.bank = port_offset[2:0];
+  assign incoming.slot = beat_slot;
+  assign incoming.sq = tag_sq[port_tag];
+  assign incoming.status = port_status;
+  assign incoming.last = port_last;
+  assign incoming.chunk = port_offset[10:3];
+  assign incoming.tag = port_tag;
+
+  assign pop = head_valid && stg_wr_ready;
+  assign head_free = !head_valid || pop;
+  assign from_queue = head_free && queue_count != 2'd0;
+  assign to_head = head_free && queue_count == 2'd0 && push;
+  assign to_queue = push && !to_head;
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : fifo_entry
     rsch_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_pointer == 2'(entry)),
+      .enable      (to_queue && write_pointer == 2'(entry)),
       .test_enable (scan_en),
       .gclk        (entry_clk[entry])
     );
@@ -276,41 +301,46 @@ module rsch_ingress (
     beat_t stored;
 
     always_ff @(posedge entry_clk[entry]) begin
-      stored.data <= port_data;
-      stored.bank <= port_offset[2:0];
-      stored.slot <= beat_slot;
-      stored.sq <= tag_sq[port_tag];
-      stored.status <= port_status;
-      stored.last <= port_last;
-      stored.chunk <= port_offset[10:3];
-      stored.tag <= port_tag;
+      stored <= incoming;
     end
 
-    assign fifo[entry] = stored;
+    assign queue[entry] = stored;
   end
 
-  assign head = fifo[read_pointer];
-  assign pop = fifo_count != 3'd0 && stg_wr_ready;
+  rsch_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (from_queue || to_head),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= from_queue ? queue[read_pointer] : incoming;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      head_valid <= 1'b0;
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
-      fifo_count <= 3'd0;
+      queue_count <= 2'd0;
     end
     else begin
-      if (push) begin
-        write_pointer <= write_pointer + 2'd1;
+      if (head_free) begin
+        head_valid <= from_queue || to_head;
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+      if (to_queue) begin
+        write_pointer <= write_pointer == 2'd2 ? 2'd0 : write_pointer + 2'd1;
       end
-      fifo_count <= fifo_count + 3'(push) - 3'(pop);
+      if (from_queue) begin
+        read_pointer <= read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
+      end
+      queue_count <= queue_count + 2'(to_queue) - 2'(from_queue);
     end
   end
 
   // Bank write
-  assign stg_wr_valid = fifo_count != 3'd0;
+  assign stg_wr_valid = head_valid;
   assign stg_wr_bank = head.bank;
   assign stg_wr_slot = head.slot;
   assign stg_wr_data = head.data;
@@ -324,7 +354,7 @@ module rsch_ingress (
   // Ready for two more beats
   // bm_ready is registered, so the beat now on the pins and the one after it may both still
   // arrive. Both counts assume that every beat in flight is pushed and opens a chunk.
-  assign fifo_used = fifo_count + 3'(port_valid);
+  assign fifo_used = 3'(head_valid) + 3'(queue_count) + 3'(port_valid);
   assign slots_needed = 7'd2 + 7'(port_valid && first_beat);
 
   always_ff @(posedge clk) begin
