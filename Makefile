@@ -15,5 +15,13 @@ include flow/flow.mk
 model:
 	bash model/run_models.sh
 
+# What every landing must pass
+ci:
+	python3 -m pytest -q tests
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/function
+	$(MAKE) ci-place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/$(DESIGN)/3_place.odb -j $(THREADS) --out $(BUILD)/ci/early
+	@echo "ci: 4 passed, 0 failed"
+
 test:
 	python3 -m pytest -q tests

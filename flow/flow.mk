@@ -1,0 +1,66 @@
+# Floorplan, power grid and placement of RSCH in OpenROAD
+
+FLOW_BUILD ?= $(BUILD)/$(DESIGN)
+FLOW_NETLIST ?= $(FLOW_BUILD)/synth/$(DESIGN).v
+FLOW_SYNTH_REPORT ?= $(FLOW_BUILD)/synth/$(DESIGN).cells.txt
+FLOW_SDC ?= constraints/$(DESIGN)_flow.sdc
+FLOW_REPORT_SDC ?= constraints/$(DESIGN)_func.sdc
+FLOW_CONSTRAINTS := $(FLOW_SDC) $(FLOW_REPORT_SDC) $(wildcard constraints/$(DESIGN)_ports.sdc)
+FLOW_LIBRARY := flow/rsch/setup.tcl $(wildcard flow/lib/*.tcl)
+STAMPS := $(FLOW_BUILD)/stamps
+
+export RSCH_BUILD := $(FLOW_BUILD)
+export RSCH_NETLIST := $(FLOW_NETLIST)
+export RSCH_SYNTH_REPORT := $(FLOW_SYNTH_REPORT)
+export RSCH_SDC := $(FLOW_SDC)
+export RSCH_REPORT_SDC := $(FLOW_REPORT_SDC)
+export QT_QPA_PLATFORM := offscreen
+
+# Each stage restarts from the database of the one before, and reruns only when the content of
+# its inputs changes.
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/logs
+	set -o pipefail; openroad -threads $(THREADS) -no_init -exit flow/rsch/$(2) 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
+endef
+
+# Functional-mode timing of a saved stage
+define report_stage
+	set -o pipefail; RSCH_STAGE=$(1) openroad -threads $(THREADS) -no_init -exit flow/rsch/report.tcl 2>&1 \
+	  | tee $(FLOW_BUILD)/logs/$(1)_report.log
+endef
+
+.PHONY: floorplan place ci-place flow-stamps
+
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+
+place: $(FLOW_BUILD)/3_place.odb
+
+flow-stamps:
+
+$(STAMPS)/2_1_floorplan: $(FLOW_NETLIST) flow-stamps
+	flow/stamp.sh $@ $(FLOW_NETLIST) $(if $(RSCH_CELL_AREA),RSCH_CELL_AREA=$(RSCH_CELL_AREA),$(FLOW_SYNTH_REPORT)) \
+	  $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/rsch/floorplan.tcl
+
+$(STAMPS)/2_floorplan: flow-stamps
+	flow/stamp.sh $@ $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/rsch/pdn.tcl
+
+$(STAMPS)/3_place: flow-stamps
+	flow/stamp.sh $@ $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/rsch/place.tcl flow/rsch/report.tcl
+
+$(FLOW_BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan
+	$(call run_stage,2_1_floorplan,floorplan.tcl)
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_1_floorplan.odb $(STAMPS)/2_floorplan
+	$(call run_stage,2_2_pdn,pdn.tcl)
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(STAMPS)/3_place
+	$(call run_stage,3_place,place.tcl)
+	$(call report_stage,3_place) || { rm -f $@; exit 1; }
+
+runs/rsch_place.png: $(BUILD)/$(DESIGN)/3_place.odb
+	cp $(BUILD)/$(DESIGN)/reports/3_place.png $@
+
+# Synthesis through placement, held to the floorplan and scan targets
+ci-place: $(FLOW_BUILD)/3_place.odb
+	python3 scripts/check_floorplan.py --settings flow/rsch/setup.tcl \
+	  --floorplan $(FLOW_BUILD)/reports/2_1_floorplan.txt --def $(FLOW_BUILD)/3_place.def

@@ -1,0 +1,3 @@
+# RSCH ECOs on the frozen design's database
+
+error "no ECO has been asked for"

@@ -1,0 +1,103 @@
+# RSCH block settings by stage
+
+# Design and build
+set design rsch
+set build_dir [expr {[info exists ::env(RSCH_BUILD)] ? $::env(RSCH_BUILD) : "build/rsch"}]
+set netlist [expr {[info exists ::env(RSCH_NETLIST)] ? $::env(RSCH_NETLIST) : "$build_dir/synth/rsch.v"}]
+set synth_report [expr {[info exists ::env(RSCH_SYNTH_REPORT)] ? $::env(RSCH_SYNTH_REPORT) : "$build_dir/synth/rsch.cells.txt"}]
+set sdc_file [expr {[info exists ::env(RSCH_SDC)] ? $::env(RSCH_SDC) : "constraints/rsch_flow.sdc"}]
+set report_sdc_file [expr {[info exists ::env(RSCH_REPORT_SDC)] ? $::env(RSCH_REPORT_SDC) : "constraints/rsch_func.sdc"}]
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L}
+set cell_lefs {}
+set slow_libs {}
+foreach tag $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+    lassign [split $group _] kind date
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_${kind}_${tag}VT_SS_nldm_${date}.lib.gz
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}VT_SS_nldm_220123.lib
+}
+set macro_masters {fakeram7_64x256 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+set site asap7sc7p5t
+set site_width 0.054
+set tap_master TAPCELL_ASAP7_75t_R
+set tie_low_pin TIELOx1_ASAP7_75t_L/L
+set tap_distance 25
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Parasitics and layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.25
+set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Floorplan outline
+set macro_area 19331
+set utilisation 0.50
+set aspect_ratio 1.6
+set core_margin 3.24
+
+# Macros by role: master and instance path
+set macro_query {
+  context_low {fakeregfile_128x64 {context_low}}
+  context_high {fakeregfile_128x64 {context_high}}
+  descriptor {fakeregfile_64x64 {ready_queue}}
+  cq_base {fakeregfile_64x64 {completion.*base}}
+  cq_state {fakeregfile_64x64 {completion.*state}}
+}
+foreach index {0 1 2 3 4 5 6 7} {
+  dict set macro_query staging_$index [list fakeram7_64x256 "staging.*\\\[$index\\\]"]
+  dict set macro_query page_pointer_$index [list fakeram_256x64 "page.*\\\[$index\\\]"]
+}
+
+# Macro rows, west to east, with the channel before each macro
+set north_row {
+  context_low 0 context_high 8 page_pointer_0 0 page_pointer_1 8 page_pointer_2 0
+  page_pointer_3 8 staging_0 0 staging_1 18 staging_2 0 staging_3 18
+}
+set south_row {
+  cq_base 0 cq_state 8 page_pointer_4 0 page_pointer_5 8 page_pointer_6 0
+  page_pointer_7 8 staging_4 0 staging_5 18 staging_6 0 staging_7 18
+}
+set descriptor_gap 8.64
+set macro_halo 1.08
+set soft_channels {8}
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_track_offset 0.012
+set pin_track_pitch 0.048
+set pin_spacing_tracks 3
+
+# Scan and test
+set scan_enable_port scan_en
+set mode_ports {test_mode scan_en mbist_mode}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.0}
+set strap_m7 {width 0.544 spacing 0.448 pitch 21.6 offset 5.0}
+set mesh_m8 {width 1.6 spacing 0.4 pitch 21.6 offset 5.0}
+set mesh_m9 {width 1.6 spacing 0.4 pitch 21.6 offset 5.0}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# Placement
+set place_density 0.62
+set timing_reweight_overflow {30}
+set place_padding 1
