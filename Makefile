@@ -4,6 +4,7 @@ SHELL := /bin/bash
 DESIGN := rsch
 BUILD := build
 export THREADS ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all test ci model signoff clean
 

@@ -9,47 +9,47 @@ plan and the fix is part of the specification. The last column names the bench r
 First review
 ------------
 
-===== ======== ====================================================== ============================================ =========================
-id    severity failing case                                           fix                                          covered by
-===== ======== ====================================================== ============================================ =========================
-DR-1  serious  4 KB read at PRP1 offset 4: chunk 15 splits 63 + 1     every TLP checked and debited exactly, in    bench ``credits``;
-               dwords and needs 17 data credits plus 1 for the        one cycle, at the header into the east port  grant pipeline model
+===== ======== ====================================================== ========================================================================== =========================
+id    severity failing case                                           fix                                                                        covered by
+===== ======== ====================================================== ========================================================================== =========================
+DR-1  serious  4 KB read at PRP1 offset 4: chunk 15 splits 63 + 1     every TLP checked and debited exactly, in                                  bench ``credits``;
+               dwords and needs 17 data credits plus 1 for the        one cycle, at the header into the east port                                grant pipeline model
                entry, while a per-grant debit took 17; a partner      register; the arbiter gates on one full TLP
                advertising 1 header and 16 data credits was never     only
                granted
-DR-2  serious  eligibility registered once but used by two            grants at least two cycles apart,            bench ``wrr``, ``cq``;
-               consecutive grants: a one-chunk queue popped twice,    eligibility from the state after the         grant pipeline model
+DR-2  serious  eligibility registered once but used by two            grants at least two cycles apart,                                          bench ``wrr``, ``cq``;
+               consecutive grants: a one-chunk queue popped twice,    eligibility from the state after the                                       grant pipeline model
                two grants on one credit balance, two last chunks on   previous grant, CQ entry reserved at the
                one free CQ entry                                      grant
-DR-3  serious  a chunk crossing 4 KB needs pages p and p + 1 from one pointers interleaved by page parity over     bench ``split``
+DR-3  serious  a chunk crossing 4 KB needs pages p and p + 1 from one pointers interleaved by page parity over                                   bench ``split``
                single-port macro in one cycle                         macro pairs, both read in one cycle
-DR-4  serious  no tag retirement: a reused tag's context is read by   ``cmd_done_valid``/``cmd_done_tag`` after    bench ``core_reset``
+DR-4  serious  no tag retirement: a reused tag's context is read by   ``cmd_done_valid``/``cmd_done_tag`` after                                  bench ``core_reset``
                the old command's late chunks, or the front end        the entry; contract 2
                deadlocks behind a full CQ
-DR-5  serious  a registered ``tlp_ready`` under plain valid/ready     two-cycle ready latency                      every bench run drives
-               either loses a beat or halves throughput                                                            random ready drops
-DR-6  serious  a 64 KB command at PRP1 offset 0x200 reaches page 16,  PRP1 in the context plus 16 pointers,        bench ``split``
+DR-5  serious  a registered ``tlp_ready`` under plain valid/ready     two-cycle ready latency                                                    every bench run drives
+               either loses a beat or halves throughput                                                                                          random ready drops
+DR-6  serious  a 64 KB command at PRP1 offset 0x200 reaches page 16,  PRP1 in the context plus 16 pointers,                                      bench ``split``
                which a 16-entry table lacks                           17 pages a command
-DR-7  serious  after a core reset alone the consumed counters restart credits reloaded from the link after reset   bench ``core_reset``
+DR-7  serious  after a core reset alone the consumed counters restart credits reloaded from the link after reset                                 bench ``core_reset``
                at 0 while the link's do not                           (see R2-1)
-DR-8  serious  IR drop judged at typical passes a grid that reads     IR judged at SS (locked)                     ``signoff`` ir
+DR-8  serious  IR drop judged at typical passes a grid that reads     IR judged at SS (locked)                                                   ``signoff`` ir
                3.7% at SS
-DR-9  minor    asynchronous reset assertion resets some flops one     both reset edges synchronised                bench ``core_reset``,
-               cycle before others (APB data but not request)                                                      ``apb_reset``
-DR-10 minor    a core reset shorter than two ``pclk`` periods is      core-in-reset flag held until the request    bench ``apb_reset``
+DR-9  minor    asynchronous reset assertion resets some flops one     both reset edges synchronised                                              bench ``core_reset``,
+               cycle before others (APB data but not request)                                                                                    ``apb_reset``
+DR-10 minor    a core reset shorter than two ``pclk`` periods is      core-in-reset flag held until the request                                  bench ``apb_reset``
                missed by the APB side                                 is seen low
-DR-11 minor    an access whose setup phase falls in the first cycle   slave starts on ``apb_psel`` alone           bench ``apb_reset``
+DR-11 minor    an access whose setup phase falls in the first cycle   slave starts on ``apb_psel`` alone                                         bench ``apb_reset``
                after ``presetn`` is never answered
-DR-12 minor    two head doorbells to one CQ in consecutive cycles     forwarding in the CQ state pipeline          bench ``cq``; grant
-               lose one update                                                                                     pipeline model
-DR-13 minor    a chunk of a tag without context is linked by a stale  contract 1; ``STATUS.CONTRACT`` flags it     bench ``contract``
+DR-12 minor    two head doorbells to one CQ in consecutive cycles     forwarding in the CQ state pipeline                                        bench ``cq``; grant
+               lose one update                                                                                                                   pipeline model
+DR-13 minor    a chunk of a tag without context is linked by a stale  contract 1; ``STATUS.CONTRACT`` flags it                                   bench ``contract``
                SQ number
-DR-14 minor    three registers on the read path left no spare cycle   realign and header mux share one stage       bench ``latency``
-DR-15 minor    cycles 6 and 7 chain a macro output into the next      stated exception; page-pointer logic placed  placed timing report
-               macro's address (about 0.77 ns at SS)                  beside the page-pointer rows                 (runs/)
+DR-14 minor    three registers on the read path left no spare cycle   realign and header mux share one stage                                     bench ``latency``
+DR-15 minor    cycles 6 and 7 chain a macro output into the next      stated exception; page-pointer logic placed                                placed timing report
+               macro's address (about 0.77 ns at SS)                  beside the page-pointer rows                                               (runs/)
 DR-16 minor    the macro rows fit the outline only above about 8,900  group backs abutted (276.6 um of row)       ``scripts/check_floorplan.py``
                um2 of cells
-===== ======== ====================================================== ============================================ =========================
+===== ======== ====================================================== ========================================================================== =========================
 
 Second review
 -------------

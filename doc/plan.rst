@@ -14,18 +14,18 @@ floorplan and the test scheme.
 Sizes
 -----
 
-========================  =========  =============================================
-item                      value      note
-========================  =========  =============================================
-tags                      128        one per outstanding command
-submission queues         ``NUM_SQ`` parameter, 16 to 64, see `Sizing`_
+========================  =========== =========== =============================================
+item                      value                   note
+========================  =========== =========== =============================================
+tags                      128                     one per outstanding command
+submission queues         ``NUM_SQ``  parameter,  16 to 64, see `Sizing`_
 completion queues         64
-chunk slots               64         256 bytes each, 16 KB in eight banks
-host pages per command    17         page 0 from PRP1, pages 1 to 16 from macros
-command length            512 B to 64 KB, in multiples of 512 B
-beat                      32 bytes   ``bm_data`` and ``tlp_data`` are 256 bits
-maximum payload           256 bytes  one chunk, so one TLP or two when it splits
-========================  =========  =============================================
+chunk slots               64                      256 bytes each, 16 KB in eight banks
+host pages per command    17                      page 0 from PRP1, pages 1 to 16 from macros
+command length            512 B to 64 KB,         in multiples of 512 B
+beat                      32 bytes                ``bm_data`` and ``tlp_data`` are 256 bits
+maximum payload           256 bytes               one chunk, so one TLP or two when it splits
+========================  =========== =========== =============================================
 
 Because every command is a whole number of 512-byte blocks, every chunk holds exactly eight
 beats. A chunk is the unit of staging, scheduling and TLP building.
@@ -364,8 +364,10 @@ Pins: ``bm_`` centred on the west edge, ``tlp_`` and ``fc_`` centred on the east
 ``clk``, ``rst_n`` and the test ports on the south edge. Macros block M1 to M4 only, so signals
 may cross them on M5 to M7.
 
-Power: M1 and M2 rails, M5 and M6 straps with macro grids joining the macros' M4 pins, and an
-M8/M9 mesh; the block's supply pins are on M9. Signals route on M2 to M7. Static IR drop must be
+Power: M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, macro grids of M5 straps at
+2.16 um crossing the macros' M4 pins, and an M8/M9 mesh at 21.6 um whose M9 straps are the
+block's supply pins. M6 and M8 both run east-west, so sparse M7 straps under the M9 straps join
+them. Signals route on M2 to M7. Static IR drop must be
 at most 3% of 0.63 V (18.9 mV) per rail at the slow corner, where the macros alone draw 92 mA.
 
 Clocking: one ``clk`` tree from the south edge serves flops and macro clock pins together; a
@@ -389,62 +391,62 @@ Inside the block every register uses a synchronous, active-high reset: ``rst`` i
 domain and ``prst`` in the ``pclk`` domain, each from its ``rsch_reset_sync``. Signals between
 units, by producer:
 
-==================== ================================================================== =========================
-from to              signals                                                            timing
-==================== ================================================================== =========================
-cmd_port, ingress    ``ctx_sq_we``, ``ctx_sq_tag[6:0]``, ``ctx_sq_index[5:0]``          one-cycle write
-cmd_port, builder    ``ctx_we``, ``ctx_tag[6:0]``, ``ctx_data[127:0]``                  write, always taken
+==================== =================================================================== =========================
+from to              signals                                                             timing
+==================== =================================================================== =========================
+cmd_port, ingress    ``ctx_sq_we``, ``ctx_sq_tag[6:0]``, ``ctx_sq_index[5:0]``           one-cycle write
+cmd_port, builder    ``ctx_we``, ``ctx_tag[6:0]``, ``ctx_data[127:0]``                   write, always taken
 cmd_port, builder    ``pp_we``, ``pp_tag[6:0]``, ``pp_index[3:0]``, ``pp_data[63:0]``;   taken when ``pp_ready``
-                     back ``pp_ready``                                                  (same cycle)
+                     back ``pp_ready``                                                   (same cycle)
 cmd_port, completion ``dbl_valid``, ``dbl_cq[5:0]``, ``dbl_head[15:0]``; back            taken when ``dbl_ready``
                      ``dbl_ready``
 cmd_port, completion ``sqh_we``, ``sqh_sq[5:0]``, ``sqh_head[15:0]``                     write, always taken
-builder, cmd_port    ``retire_valid``, ``retire_tag[6:0]``                              one-cycle pulse, in the
-                                                                                        cycle the entry beat is
-                                                                                        on ``tlp_data``
+builder, cmd_port    ``retire_valid``, ``retire_tag[6:0]``                               one-cycle pulse, in the
+                                                                                         cycle the entry beat is
+                                                                                         on ``tlp_data``
 ingress, staging     ``stg_wr_valid``, ``stg_wr_bank[2:0]``, ``stg_wr_slot[5:0]``,       taken when
-                     ``stg_wr_data[255:0]``; back ``stg_wr_ready``                      ``stg_wr_ready``
+                     ``stg_wr_data[255:0]``; back ``stg_wr_ready``                       ``stg_wr_ready``
 builder, staging     ``stg_rd_valid``, ``stg_rd_bank[2:0]``, ``stg_rd_slot[5:0]``;       always taken; data two
-                     back ``stg_rd_data[255:0]``, ``stg_rd_data_valid``                 cycles later, registered
+                     back ``stg_rd_data[255:0]``, ``stg_rd_data_valid``                  cycles later, registered
 ingress, ready_queue ``link_valid``, ``link_slot[5:0]``, ``link_sq[5:0]``,               one-cycle write
                      ``link_desc[30:0]`` (descriptor word bits 30:0)
-builder, ingress     ``slot_free_valid``, ``slot_free[5:0]``                            one-cycle pulse
+builder, ingress     ``slot_free_valid``, ``slot_free[5:0]``                             one-cycle pulse
 ready_queue, arbiter ``q_nonempty[NUM_SQ-1:0]``, ``q_head_last[NUM_SQ-1:0]``,            state, from flops
                      ``q_head_slot[6*NUM_SQ-1:0]``
-arbiter, ready_queue ``pop_valid``, ``pop_sq[5:0]``                                     in the grant cycle
+arbiter, ready_queue ``pop_valid``, ``pop_sq[5:0]``                                      in the grant cycle
 builder, ready_queue ``desc_ren``, ``desc_raddr[5:0]``; back ``desc_rdata[63:0]``        macro read, data next
-                                                                                        cycle
+                                                                                         cycle
 arbiter, builder     ``grant_valid``, ``grant_sq[5:0]``, ``grant_slot[5:0]``,            grant register (cycle 4),
-                     ``grant_cq[5:0]``, ``grant_last``                                  read in cycle 5
-builder, arbiter     ``builder_room``                                                   registered from the next
-                                                                                        count: fewer than four
-                                                                                        grants held
-arbiter, completion  ``rsv_valid``, ``rsv_cq[5:0]``                                     in the grant cycle
-completion, arbiter  ``cq_space[63:0]``                                                 registered from the next
-                                                                                        free count, same edge
-credit, arbiter      ``credit_ok``                                                      registered
+                     ``grant_cq[5:0]``, ``grant_last``                                   read in cycle 5
+builder, arbiter     ``builder_room``                                                    registered from the next
+                                                                                         count: fewer than four
+                                                                                         grants held
+arbiter, completion  ``rsv_valid``, ``rsv_cq[5:0]``                                      in the grant cycle
+completion, arbiter  ``cq_space[63:0]``                                                  registered from the next
+                                                                                         free count, same edge
+credit, arbiter      ``credit_ok``                                                       registered
 builder, credit      ``debit_valid``, ``debit_pd[4:0]``; back ``debit_ok``               same cycle
 builder, completion  ``cpl_req_valid``, ``cpl_req_cq[5:0]``, ``cpl_req_sq[5:0]``,        one per last chunk, in
                      ``cpl_req_tag[6:0]``, ``cpl_req_cid[15:0]``, ``cpl_req_dw0[31:0]``, grant order, never
-                     ``cpl_req_status[14:0]``                                           refused
-completion, builder  ``entry_valid``, ``entry_beat[255:0]``, ``entry_tag[6:0]``; back   FIFO of at least four,
-                     ``entry_pop``                                                      in request order
+                     ``cpl_req_status[14:0]``                                            refused
+completion, builder  ``entry_valid``, ``entry_beat[255:0]``, ``entry_tag[6:0]``; back    FIFO of at least four,
+                     ``entry_pop``                                                       in request order
 regs, arbiter        ``ctrl_enable``, ``sq_weight[4*NUM_SQ-1:0]``,                       configuration
                      ``sq_cq[6*NUM_SQ-1:0]``
-regs, builder        ``req_id[15:0]``                                                   configuration
+regs, builder        ``req_id[15:0]``                                                    configuration
 regs, completion     ``cfg_valid``, ``cfg_write``, ``cfg_addr[11:0]``,                   ``CQ_BASE``, ``CQ_SIZE``,
                      ``cfg_wdata[31:0]``; back ``cfg_ready``, ``cfg_rdata_valid``,       ``CQ_PTR`` and ``CQ_FREE``
-                     ``cfg_rdata[31:0]``                                                accesses
+                     ``cfg_rdata[31:0]``                                                 accesses
 ingress, regs        ``contract_error`` (pulse), ``free_slots[6:0]``                     status
-completion, regs     ``bad_doorbell`` (pulse)                                           status
+completion, regs     ``bad_doorbell`` (pulse)                                            status
 credit, regs         ``ph_limit``, ``ph_consumed``, ``pd_limit``, ``pd_consumed``,       status
                      ``credits_synced``
-credit, all          ``credits_synced``: eligibility and port readiness wait for it     level
-mbist, wrappers      ``bist_mode``, ``bist_en[20:0]``, ``bist_addr[7:0]``, ``bist_we``,   broadcast; a wrapper
-                     ``bist_re``, ``bist_wbit``, ``bist_rbit``, ``bist_clear``          gets its own
-                                                                                        ``bist_en`` bit
+credit, all          ``credits_synced``: eligibility and port readiness wait for it      level
+mbist, wrappers      ``bist_mode``, ``bist_en[20:0]``, ``bist_addr[7:0]``, ``bist_we``,  broadcast; a wrapper
+                     ``bist_re``, ``bist_wbit``, ``bist_rbit``, ``bist_clear``           gets its own
+                                                                                         ``bist_en`` bit
 wrappers, mbist      ``bist_fail`` of each wrapper, gathered as ``bist_fail[20:0]``      sticky
-==================== ================================================================== =========================
+==================== =================================================================== =========================
 
 Memory wrappers have the functional ports ``clk``, ``ce``, ``we``, ``addr``, ``wdata``,
 ``rdata`` (single port) or ``clk``, ``ren``, ``raddr``, ``rdata``, ``wen``, ``waddr``,

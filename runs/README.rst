@@ -1,0 +1,40 @@
+Runs
+====
+
+One row for each run that decided something. Timing is functional setup at the slow corner with
+5% OCV, 10% on the macros and 35 ps of uncertainty. Before the clock tree, clocks are ideal and
+parasitics are placement estimates. Area is standard-cell area without macros.
+
+=== ========= ================ ========== ========= ========= ======== ============== ======= ============
+run commit    stage reached    WNS (ps)   TNS (ns)  hold      overflow DRC       area record
+                                                                       (um2)
+=== ========= ================ ========== ========= ========= ======== ============== ======= ============
+1   52034b1   synthesis x3     -129.6     n/a       -6.5      n/a      n/a            7,633   sizing.rst
+2   ac5ef26   placement        -119.5     -13.7     not run   not run  not run        n/a     placement.rst
+3   ac5ef26   placement        -81.9      -11.0     not run   not run  not run        n/a     placement.rst
+4   5a5d850   placement        0 (+22.8)  0         not run   not run  not run        9,193   placement.rst
+=== ========= ================ ========== ========= ========= ======== ============== ======= ============
+
+Run 1 synthesised ``NUM_SQ`` = 16, 24 and 32 and set ``NUM_SQ`` to 16 (slack without wires; the
+row shows the chosen size). Runs 2 to 4 are the full design placed on the designed floorplan.
+
+RTL changes from these runs
+---------------------------
+
+Two changes came from the placed timing reports, before RTL freeze.
+
+================================== =========================================== =====================
+report line                        change                                      result
+================================== =========================================== =====================
+``bist_mode_reg`` to the collar    The collar select comes from the static     path gone in every
+muxes, -186.6 ps (placement on     ``mbist_mode`` pin, which case analysis     mode
+an earlier synthesis)              holds, instead of a register
+``u_ingress.read_pointer[0]_reg``  Each FIFO head has its own register,        run 4: no violation
+to the staging banks, -101.3 ps;   loaded straight from the port register when
+``u_cmd_port.read_pointer[0]_reg`` nothing waits, so the latency stays at 12
+to the page-pointer macros,        cycles
+-119.5 ps (run 2's database)
+================================== =========================================== =====================
+
+Not run yet: hold, the fast corner, the clock tree, global and detailed routing, DRC, LVS, IR
+drop and power.

@@ -1,0 +1,78 @@
+# RSCH
+
+RSCH is the NVMe read-data return scheduler of a PCIe Gen5 x4 SSD controller. It takes flash read
+data from the buffer manager on its west edge as 256-bit beats, stages it in eight SRAM banks, and
+returns it to the host on its east edge as PCIe memory-write TLPs, split at 4 KB boundaries and
+realigned by dword, each command followed by its 16-byte NVMe completion entry. Submission queues
+are served by weighted round robin under posted-credit and completion-queue gating. It is one flat
+ASAP7 block at 900 MHz with 21 SRAM macros, scan and memory BIST.
+
+![Placed block](runs/rsch_place.png)
+
+The picture shows the placed block (cell density), macro rows on the north and south edges and
+the data flow from west to east in the centre band.
+
+**Status: not signed off.** The design is synthesised and placed. The clock tree, routing, GDS
+and a full `signoff run` have not been done yet, so every sign-off check beyond function and
+constraints is still open.
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| sustained rate | at most 146 cycles per 4 KB read | 145 | bench `workload`, commit 5a5d850 |
+| last beat in to header out | at most 13 cycles | 12 | bench `latency`, commit 5a5d850 |
+| main clock, setup at SS with 5% OCV | 1.111 ns, slack at least 0 | 0 violations, worst +22.8 ps after placement (ideal clocks, placement parasitics: an estimate) | runs/placement.rst, commit 5a5d850 |
+| hold at SS and FF | slack at least 0 | not run (no clock tree yet) | |
+| size | about 50,000 cells | 55,897 cells at `NUM_SQ` = 16, the nearest legal value | runs/sizing.rst, commit 5a5d850 |
+| outline | about 1.6:1 at 50% starting utilisation | core 295.2 x 182.5 um (1.617:1), 50.0% | runs/placement.rst, commit 5a5d850 |
+| macros | 21 | 21 | runs/placement.rst |
+| BIST | every macro in at most 6,000 cycles, at most 10 active, a fail flag per macro | 3,848 cycles, 10 active at most, each of the 21 flags seen alone on an injected fault (RTL) | bench `mbist`, commit ac5ef26 |
+| scan | 16 chains within 2%, port registers included | every flop is a scan flop; chains not stitched yet | runs/placement.rst |
+| SLVT share | at most 28% of cells | 0% (LVT only so far) | runs/placement.rst |
+| hold buffers | under 10% of cell area | not run | |
+| static IR drop | at most 3% per rail at SS | not run | |
+| coverage | 90% of lines and branches | 99.6% and 99.6% | `signoff --only coverage`, commit ac5ef26 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants`, commit ac5ef26 |
+
+## Using it
+
+The tools are those installed on the machine: Yosys (with `read_slang`), OpenROAD, Verilator,
+KLayout, and the project's sign-off command `signoff`, which judges every check of the block.
+Nothing in this repository copies or wraps its checks. `rumur` (Debian package) is needed only for
+`make model`.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, synthesis through placement with the floorplan check, and `signoff run --early` on the placed database |
+| `make synth` | synthesis to `build/rsch/synth/rsch.v` |
+| `make place` | floorplan, power grid and placement to `build/rsch/3_place.odb` |
+| `make model` | the two Murphi models (outside CI) |
+| `make test` | the reference model's tests |
+
+A flow stage reruns only when the content of its inputs changes. `build/` may be a link to a
+cache folder; a clean checkout rebuilds everything into it.
+
+## Layout
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module per file; `rtl/models/` holds the behavioural models of the four macro types |
+| `tb/` | the self-checking top-level testbench (12 runs) |
+| `model/` | the transaction-level reference model and the Murphi models |
+| `constraints/` | SDC for the modes `func`, `shift`, `capture`, `bist`, and for the physical flow |
+| `flow/` | synthesis script and the Tcl flow library with the block's stage scripts |
+| `signoff/` | sign-off configuration and the specification's locked limits |
+| `scripts/` | the floorplan and scan-target check |
+| `doc/` | specification (`plan.rst`), interface, design review, models |
+| `runs/` | run records and the table of runs |
+| `tests/` | model and check tests; `tests/cases/` holds their inputs |
+
+## Open items
+
+- Clock tree, routing, GDS and the full sign-off run in all four modes.
+- Scan chain stitching (each scan input is tied low until then, 10,582 tie cells).
+- The placer leaves the east end of the centre band sparse; the TLP builder's datapath is not yet
+  held near the east port.
+- Mutant 8 (redundant writes to bank 7 that beat 7 always overwrites under the 512-byte length
+  contract) survives; it is not visible at the ports within the contracts.
