@@ -227,8 +227,8 @@ The specification left these open, and the models take them as follows.
   modulus, so the models use 4 (header) and 8 (data) with requests of at most 2. At full width a
   request is at most 16 of 2^16, so the block is far from that limit.
 
-Counterexamples and proposed changes
-------------------------------------
+Counterexamples and the specification
+-------------------------------------
 
 ================================================== ===========================================================
 case                                               proposed rule
@@ -253,7 +253,14 @@ A doorbell head above the size field               State that it is dropped with
 ================================================== ===========================================================
 
 The first is a fault of the specification as written. Read literally, it lets two grants two
-cycles apart take one CQ entry, the case that the grant spacing is there to prevent. The others are silences. The message model found no fault
+cycles apart take one CQ entry, the case that the grant spacing is there to prevent. The others are silences.
+
+All five rules are now in the specification, except that the entry request is raised in cycle 8
+(the builder takes the SQ from the grant and the CID and DW0 from the context). The bench's
+``cq`` run covers the first case (two SQs mapped to one CQ with one free entry, and a full CQ
+whose entries must never be overwritten), every run holds the bench's host to contract 5, and
+the ``random`` and ``wrr`` runs link and pop one SQ in the same cycle. The design spaces grants
+four cycles apart, wider than the two cycles modelled, which only removes interleavings. The message model found no fault
 in the message protocol itself at these sizes.
 
 Broken variants

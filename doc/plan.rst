@@ -153,7 +153,7 @@ gives one TLP of 64 dwords (9 beats) or, when it crosses a 4 KB boundary, two TL
 been read.
 
 For a last chunk the builder sends the entry request (``cpl_req_*``) to the completion
-builder in cycle 7, once the context is out, so the entry is ready long before the header check
+builder in cycle 8, once the context is out, so the entry is ready long before the header check
 of the chunk's first TLP. After the last chunk of a command the completion builder's entry TLP follows: 4DW header and
 one 16-byte entry, exactly one beat. Its tag is retired on ``cmd_done_valid`` in the cycle after
 that beat is on the east port.
