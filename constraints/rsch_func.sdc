@@ -52,3 +52,29 @@ set_false_path -hold -from [get_clocks clk] -to [get_pins u_apb.u_sync.stage1*_r
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_cells apb_prdata*_reg]
 # Held while read, so no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_cells apb_prdata*_reg]
+
+# Scan inputs between the domains
+# scan_en is held at 0 here, so no flop captures its SI pin. A chain that passes from clk flops to
+# pclk flops still gives SI timing arcs between the clocks, because the kit's scan flops have no
+# condition on them. Those paths are bounded like the other crossings.
+set pclk_flops {}
+foreach flop [all_registers -clock pclk -edge_triggered -cells] {
+  dict set pclk_flops [get_full_name $flop] 1
+}
+set pclk_scan_inputs {}
+set clk_scan_inputs {}
+foreach pin [get_pins */SI] {
+  if {[dict exists $pclk_flops [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend pclk_scan_inputs $pin
+  } else {
+    lappend clk_scan_inputs $pin
+  }
+}
+# A scan input that follows the other domain's flop is never captured in this mode
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $pclk_scan_inputs
+# Never captured in this mode, so no hold check across the domains
+set_false_path -hold -from [get_clocks clk] -to $pclk_scan_inputs
+# A scan input that follows the other domain's flop is never captured in this mode
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to $clk_scan_inputs
+# Never captured in this mode, so no hold check across the domains
+set_false_path -hold -from [get_clocks pclk] -to $clk_scan_inputs

@@ -29,11 +29,21 @@ define report_stage
 	  | tee $(FLOW_BUILD)/logs/$(1)_report.log
 endef
 
-.PHONY: floorplan place ci-place flow-stamps
+# Functional-mode timing of a stage from the clock tree on, one corner a session
+define report_corner
+	set -o pipefail; RSCH_STAGE=$(1) RSCH_CORNER=$(2) openroad -threads $(THREADS) -no_init -exit \
+	  flow/rsch/report_corner.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1)_report_$(2).log
+endef
+
+.PHONY: floorplan place cts grt ci-place flow-stamps
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 
 place: $(FLOW_BUILD)/3_place.odb
+
+cts: $(FLOW_BUILD)/4_cts.odb
+
+grt: $(FLOW_BUILD)/5_1_grt.odb
 
 flow-stamps:
 
@@ -47,6 +57,14 @@ $(STAMPS)/2_floorplan: flow-stamps
 $(STAMPS)/3_place: flow-stamps
 	flow/stamp.sh $@ $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/rsch/place.tcl flow/rsch/report.tcl
 
+$(STAMPS)/4_cts: flow-stamps
+	flow/stamp.sh $@ $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/rsch/corners.tcl flow/rsch/cts.tcl \
+	  flow/rsch/report_corner.tcl
+
+$(STAMPS)/5_1_grt: flow-stamps
+	flow/stamp.sh $@ $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/rsch/corners.tcl flow/rsch/route.tcl \
+	  flow/rsch/report_corner.tcl
+
 $(FLOW_BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan
 	$(call run_stage,2_1_floorplan,floorplan.tcl)
 
@@ -57,8 +75,21 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(STAMPS)/3_place
 	$(call run_stage,3_place,place.tcl)
 	$(call report_stage,3_place) || { rm -f $@; exit 1; }
 
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(STAMPS)/4_cts
+	$(call run_stage,4_cts,cts.tcl)
+	$(call report_corner,4_cts,slow) || { rm -f $@; exit 1; }
+	$(call report_corner,4_cts,fast) || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(STAMPS)/5_1_grt
+	$(call run_stage,5_1_grt,route.tcl)
+	$(call report_corner,5_1_grt,slow) || { rm -f $@; exit 1; }
+	$(call report_corner,5_1_grt,fast) || { rm -f $@; exit 1; }
+
 runs/rsch_place.png: $(BUILD)/$(DESIGN)/3_place.odb
 	cp $(BUILD)/$(DESIGN)/reports/3_place.png $@
+
+runs/rsch_grt.png: $(BUILD)/$(DESIGN)/5_1_grt.odb
+	cp $(BUILD)/$(DESIGN)/reports/5_1_grt.png $@
 
 # Synthesis through placement, held to the floorplan and scan targets
 ci-place: $(FLOW_BUILD)/3_place.odb

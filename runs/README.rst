@@ -13,10 +13,18 @@ run commit    stage reached    WNS (ps)   TNS (ns)  hold      overflow DRC      
 2   ac5ef26   placement        -119.5     -13.7     not run   not run  not run        n/a     placement.rst
 3   ac5ef26   placement        -81.9      -11.0     not run   not run  not run        n/a     placement.rst
 4   5a5d850   placement        0 (+22.8)  0         not run   not run  not run        9,193   placement.rst
+5   c41ef6c   clock tree       0 (+6.3)   0         -7.8      n/a      not run        9,771   cts_grt.rst
+6   c41ef6c   global route     -32.1      -3.3      -13.7     0        not run        9,771   cts_grt.rst
+7   c41ef6c   clock tree       0 (+6.3)   0         +17.0     n/a      not run        9,832   cts_grt.rst
+8   c41ef6c   global route     0 (+12.3)  0         -9.0      0        not run        9,833   cts_grt.rst
+9   c41ef6c   global route     0 (+16.6)  0         +13.9     0        not run        9,850   cts_grt.rst
 === ========= ================ ========== ========= ========= ======== ============== ======= ============
 
 Run 1 synthesised ``NUM_SQ`` = 16, 24 and 32 and set ``NUM_SQ`` to 16 (slack without wires; the
 row shows the chosen size). Runs 2 to 4 are the full design placed on the designed floorplan.
+Runs 5 to 9 take run 4's placement through the clock tree and global routing, with the scripts of
+this stage on top of c41ef6c. From run 5 on, clocks are propagated, hold is the worse of the slow
+and fast corners, and routed runs use the global routes' parasitic estimates.
 
 RTL changes from these runs
 ---------------------------
@@ -36,5 +44,4 @@ to the page-pointer macros,        cycles
 -119.5 ps (run 2's database)
 ================================== =========================================== =====================
 
-Not run yet: hold, the fast corner, the clock tree, global and detailed routing, DRC, LVS, IR
-drop and power.
+Not run yet: detailed routing, extraction, DRC, LVS, IR drop and power.

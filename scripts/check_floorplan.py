@@ -37,6 +37,8 @@ ASPECT_RANGE = (1.5, 1.7)
 FLUSH_UM = 0.05
 NARROW_CHANNEL_UM = 10.0
 CHAIN_COUNT = 16
+CHAIN_SPREAD_PCT = 2.0
+FIRST_STAGE = r"(u_sync|u_rst_sync|u_prst_sync)\.stage1"
 
 
 class Unreadable(Exception):
@@ -284,6 +286,49 @@ def check_pins(check, design, sizes, macros):
                              f"port {pin['name']} is not above the context and page-pointer macros")
 
 
+def read_connections(nets):
+    """Pins of each net, and the net of each component pin, from the DEF's NETS section."""
+    pins_of = {}
+    net_of = {}
+    for entry in nets.split(";"):
+        head = re.match(r"\s*-\s+(\S+)([^+]*)", entry)
+        if not head:
+            continue
+        name = head.group(1).replace("\\", "")
+        pins = [(owner.replace("\\", ""), pin.replace("\\", ""))
+                for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head.group(2))]
+        pins_of[name] = pins
+        for pin in pins:
+            net_of[pin] = name
+    return pins_of, net_of
+
+
+def trace_chain(start, pins_of, net_of, masters):
+    """Scan flops from a scan input, through buffers, to the output port that the chain reaches."""
+    flops = []
+    net = start
+    while net is not None and len(flops) <= len(masters):
+        scan_inputs = []
+        nets = [net]
+        while nets:
+            current = nets.pop()
+            for owner, pin in pins_of.get(current, []):
+                if owner == "PIN" and pin.startswith("scan_out"):
+                    return flops, pin
+                master = masters.get(owner, "")
+                if pin == "SI" and master.startswith("SDF"):
+                    scan_inputs.append(owner)
+                elif pin == "A" and re.match(r"(BUF|HB)", master):
+                    nets.append(net_of.get((owner, "Y")))
+        if not scan_inputs:
+            return flops, "a net with no scan input"
+        if len(scan_inputs) > 1:
+            return flops, f"a net with {len(scan_inputs)} scan inputs"
+        flops.append(scan_inputs[0])
+        net = net_of.get((scan_inputs[0], "QN"))
+    return flops, "a loop"
+
+
 def check_scan(check, design):
     plain = [c for c in design["components"] if re.match(r"(ASYNC_)?DFF", c["master"])]
     scan = [c for c in design["components"] if c["master"].startswith("SDF")]
@@ -291,14 +336,38 @@ def check_scan(check, design):
     check.expect(scan, "the design has no scan flops")
     check.expect(not plain, f"{len(plain)} flops have no scan, for example {[c['name'] for c in plain[:3]]}")
 
-    chains = 0
-    for net in design["nets"].split(";"):
-        if re.search(r"\(\s*PIN\s+scan_in\[\d+\]\s*\)", net) and re.search(r"\(\s*\S+\s+SI\s*\)", net):
-            chains += 1
-    if chains == 0:
-        print("scan chains not stitched yet")
-    else:
-        check.expect(chains == CHAIN_COUNT, f"{chains} scan chains, the plan has {CHAIN_COUNT}")
+    # Chains traced from each scan input
+    pins_of, net_of = read_connections(design["nets"])
+    masters = {c["name"]: c["master"] for c in design["components"]}
+    starts = {pin: net for net, pins in pins_of.items() for owner, pin in pins
+              if owner == "PIN" and re.fullmatch(r"scan_in\[\d+\]", pin)}
+    lengths = []
+    chained = {}
+    for index in range(CHAIN_COUNT):
+        port = f"scan_in[{index}]"
+        if not check.expect(port in starts, f"no net on {port}"):
+            continue
+        flops, end = trace_chain(starts[port], pins_of, net_of, masters)
+        if not check.expect(flops, f"{port} reaches no scan flop, the chains are not stitched"):
+            continue
+        check.expect(end == f"scan_out[{index}]",
+                     f"chain {index} from {port} ends at {end} after {len(flops)} scan flops, not at scan_out[{index}]")
+        check.expect(not re.search(FIRST_STAGE, flops[-1]),
+                     f"chain {index} ends on synchroniser first stage {flops[-1]}")
+        lengths.append(len(flops))
+        for flop in flops:
+            chained[flop] = chained.get(flop, 0) + 1
+
+    if lengths:
+        spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
+        print(f"scan chains {len(lengths)}, lengths {min(lengths)} to {max(lengths)} (spread {spread:.2f}%)")
+        check.expect(spread <= CHAIN_SPREAD_PCT,
+                     f"scan chain lengths {min(lengths)} to {max(lengths)} differ by {spread:.1f}%, "
+                     f"more than {CHAIN_SPREAD_PCT}%")
+    missing = [c["name"] for c in scan if c["name"] not in chained]
+    check.expect(not missing, f"{len(missing)} scan flops are on no chain, for example {missing[:3]}")
+    repeated = [name for name, count in chained.items() if count > 1]
+    check.expect(not repeated, f"{len(repeated)} scan flops are on more than one chain")
 
 
 def check_layers(check, settings, design):

@@ -1,0 +1,22 @@
+# Own checks of the targets that sign-off does not measure, on the latest saved stage
+
+CHECK_STAGE ?= $(if $(wildcard $(FLOW_BUILD)/6_final.def),6_final,3_place)
+CHECK_DEF := $(FLOW_BUILD)/$(CHECK_STAGE).def
+CHECK_ODB := $(FLOW_BUILD)/$(CHECK_STAGE).odb
+
+.PHONY: own-checks scan-shift-sim
+
+# Every check runs, and the target fails if any of them does
+own-checks:
+	@status=0; \
+	python3 scripts/check_bist_schedule.py --plan doc/plan.rst --mbist rtl/rsch_mbist.sv --top rtl/rsch.sv || status=1; \
+	python3 scripts/check_vt_share.py $(CHECK_DEF) || status=1; \
+	python3 scripts/check_hold_buffers.py $(CHECK_DEF) || status=1; \
+	python3 scripts/check_outline.py --floorplan $(FLOW_BUILD)/reports/2_1_floorplan.txt \
+	  --stage $(FLOW_BUILD)/reports/$(CHECK_STAGE).txt || status=1; \
+	exit $$status
+
+# Scan shift through all chains of the stage's netlist
+scan-shift-sim:
+	python3 scripts/scan_shift_sim.py --odb $(CHECK_ODB) --chains $(FLOW_BUILD)/reports/3_place_scan.txt \
+	  --work $(FLOW_BUILD)/scan_shift

@@ -1,0 +1,43 @@
+# Slow and fast corners for the stages from the clock tree on
+
+# The fast Liberty files sit beside the slow ones, and the macros have one view for both.
+set corner_libs [dict create slow $slow_libs fast [string map {_SS_ _FF_} $slow_libs]]
+
+proc read_corners {corners} {
+  source $::platform_dir/liberty_suppressions.tcl
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [dict get $::corner_libs $corner] $::macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Estimates for a placed stage
+# The platform estimates clock wires at 51 ohm/um, but the tree is routed on M4 to M7, so its
+# wires are estimated as M5 (19 ohm/um).
+proc set_placed_estimates {} {
+  set_estimates
+  set_wire_rc -clock -layer M5
+}
+
+# Setup and hold at each corner loaded, in ps
+proc report_corners {corners} {
+  set figures {}
+  foreach corner $corners {
+    foreach {side label} {max setup min hold} {
+      set worst [sta::worst_slack -$side -corner $corner]
+      set total [sta::total_negative_slack -$side -corner $corner]
+      dict set figures ${label}_worst_${corner}_ps [format %.1f $worst]
+      dict set figures ${label}_tns_${corner}_ns [format %.3f [expr {$total / 1000.0}]]
+    }
+  }
+  dict for {key value} $figures {
+    puts [format "%-24s %s" $key $value]
+  }
+  return $figures
+}
