@@ -6,8 +6,8 @@ One row for each run that decided something. Timing is functional setup at the s
 parasitics are placement estimates. Area is standard-cell area without macros.
 
 === ========= ================ ========== ========= ========= ======== ============== ======= ============
-run commit    stage reached    WNS (ps)   TNS (ns)  hold      overflow DRC       area record
-                                                                       (um2)
+run commit    stage reached    WNS (ps)   TNS (ns)  hold      overflow DRC            area    record
+                                                                                      (um2)
 === ========= ================ ========== ========= ========= ======== ============== ======= ============
 1   52034b1   synthesis x3     -129.6     n/a       -6.5      n/a      n/a            7,633   sizing.rst
 2   ac5ef26   placement        -119.5     -13.7     not run   not run  not run        n/a     placement.rst
