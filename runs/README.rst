@@ -18,13 +18,17 @@ run commit    stage reached    WNS (ps)   TNS (ns)  hold      overflow DRC      
 7   c41ef6c   clock tree       0 (+6.3)   0         +17.0     n/a      not run        9,832   cts_grt.rst
 8   c41ef6c   global route     0 (+12.3)  0         -9.0      0        not run        9,833   cts_grt.rst
 9   c41ef6c   global route     0 (+16.6)  0         +13.9     0        not run        9,850   cts_grt.rst
+10  4581db0   placement, scan  0          0         not run   not run  not run        8,732   this page
 === ========= ================ ========== ========= ========= ======== ============== ======= ============
 
 Run 1 synthesised ``NUM_SQ`` = 16, 24 and 32 and set ``NUM_SQ`` to 16 (slack without wires; the
 row shows the chosen size). Runs 2 to 4 are the full design placed on the designed floorplan.
 Runs 5 to 9 take run 4's placement through the clock tree and global routing, with the scripts of
 this stage on top of c41ef6c. From run 5 on, clocks are propagated, hold is the worse of the slow
-and fast corners, and routed runs use the global routes' parasitic estimates.
+and fast corners, and routed runs use the global routes' parasitic estimates. Run 10 is the CI
+flow of 4581db0 from a clean checkout: placement with the 16 scan chains stitched and the scan
+input tie cells removed (56,498 cells, 52.4% utilisation with taps and macros, cycle-7 chain
++79.7 ps).
 
 RTL changes from these runs
 ---------------------------

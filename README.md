@@ -23,7 +23,7 @@ still open, and every timing figure below is an estimate without extracted paras
 |---|---|---|---|
 | sustained rate | at most 146 cycles per 4 KB read | 145 | bench `workload`, commit 5a5d850 |
 | last beat in to header out | at most 13 cycles | 12 | bench `latency`, commit 5a5d850 |
-| main clock, setup at SS with 5% OCV | 1.111 ns, slack at least 0 | 0 violations, worst +22.8 ps after placement (ideal clocks, placement parasitics: an estimate) | runs/placement.rst, commit 5a5d850 |
+| main clock, setup at SS with 5% OCV | 1.111 ns, slack at least 0 | 0 violations after placement with scan chains (ideal clocks, placement parasitics: an estimate) | runs/README.rst run 10, commit 4581db0 |
 | setup and hold after the clock tree, at SS and FF | slack at least 0 | setup +16.6 / +275.5 ps, hold +34.1 / +13.9 ps at global route (estimates, on an unstitched placement) | runs/cts_grt.rst, run 9 |
 | size | about 50,000 cells | 55,897 cells at `NUM_SQ` = 16, the nearest legal value | runs/sizing.rst, commit 5a5d850 |
 | outline | about 1.6:1 at 50% starting utilisation | core 295.2 x 182.5 um (1.617:1), 50.0% | runs/placement.rst, commit 5a5d850 |
