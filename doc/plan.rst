@@ -296,8 +296,8 @@ bist     1            0         1            1.111 ns              ``clk``
 The port registers are the core wrapper's boundary cells. With ``test_mode`` high the input
 registers hold (they never capture the pins), ``bm_ready``, ``tlp_valid`` and ``cmd_ready`` are
 forced low after their registers, and all port registers sit in the scan chains, so the block
-is tested alone as the core-wrapper scheme of *Adapting an SoC to ATE Concurrent Test*
-(section on wrapped cores) describes. ``rsch_clock_mux`` gives the ``pclk`` domain ``clk`` when
+is tested alone as the core-wrapper scheme of *Adapting an SoC to ATE Concurrent Test
+Capabilities* (section III.C, Test Wrappers) describes. ``rsch_clock_mux`` gives the ``pclk`` domain ``clk`` when
 ``test_mode`` is high, so every flop shifts and captures on one clock. In test modes each
 synchronised reset is replaced by its reset pin, so that scan controls it.
 
