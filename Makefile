@@ -5,6 +5,7 @@ DESIGN := rsch
 BUILD := build
 export THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 
 .PHONY: all test ci model signoff clean
 
@@ -28,3 +29,14 @@ ci:
 
 test:
 	python3 -m pytest -q tests
+
+# The whole block from a clean checkout to GDS, then the sign-off command and the own scripts.
+# Every step runs, and the target fails if any of them does.
+signoff:
+	$(MAKE) gds
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	$(MAKE) scan-shift-sim || status=1; \
+	$(MAKE) x-reset-sim || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

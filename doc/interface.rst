@@ -319,9 +319,9 @@ APB during a core reset   an access that starts during a core reset, or within 4
 cycles. After a core reset ``CTRL``, ``REQ_ID``, ``STATUS`` and every ``SQ_CFG`` read 0, and
 the free count of every ``CQ_FREE`` reads 0 until its ``CQ_SIZE`` is written, so no CQ takes
 entries before it is set up again. ``CQ_PTR`` and the phase bit of ``CQ_FREE`` are undefined
-until then. In test modes each reset pin acts directly:
+until then. In test modes each reset pin skips the first synchroniser stage:
 ``rst_n`` low returns ``mbist_done`` and ``mbist_fail`` to 0, and ``presetn`` low returns
-``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` to 0, at the next rising edge of ``clk``.
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` to 0, at the second rising edge of ``clk``.
 
 The link sees no credit overrun across a core reset: RSCH's consumed counts restart from the
 link's.

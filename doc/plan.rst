@@ -298,8 +298,9 @@ registers hold (they never capture the pins), ``bm_ready``, ``tlp_valid`` and ``
 forced low after their registers, and all port registers sit in the scan chains, so the block
 is tested alone as the core-wrapper scheme of *Adapting an SoC to ATE Concurrent Test
 Capabilities* (section III.C, Test Wrappers) describes. ``rsch_clock_mux`` gives the ``pclk`` domain ``clk`` when
-``test_mode`` is high, so every flop shifts and captures on one clock. In test modes each
-synchronised reset is replaced by its reset pin, so that scan controls it.
+``test_mode`` is high, so every flop shifts and captures on one clock. In test modes each reset pin
+skips the first stage of its synchroniser, so that scan controls the reset through the pin while
+the reset still starts from a register.
 
 Clock gates are ICGs (``ICGx1_ASAP7_75t_R``) behind ``rsch_clock_gate``, with ``scan_en`` on
 their test enable.

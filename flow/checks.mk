@@ -4,7 +4,7 @@ CHECK_STAGE ?= $(if $(wildcard $(FLOW_BUILD)/6_final.def),6_final,3_place)
 CHECK_DEF := $(FLOW_BUILD)/$(CHECK_STAGE).def
 CHECK_ODB := $(FLOW_BUILD)/$(CHECK_STAGE).odb
 
-.PHONY: own-checks scan-shift-sim
+.PHONY: own-checks scan-shift-sim x-reset-sim
 
 # Every check runs, and the target fails if any of them does
 own-checks:
@@ -14,9 +14,15 @@ own-checks:
 	python3 scripts/check_hold_buffers.py $(CHECK_DEF) || status=1; \
 	python3 scripts/check_outline.py --floorplan $(FLOW_BUILD)/reports/2_1_floorplan.txt \
 	  --stage $(FLOW_BUILD)/reports/$(CHECK_STAGE).txt || status=1; \
+	python3 scripts/check_floorplan.py --settings flow/rsch/setup.tcl \
+	  --floorplan $(FLOW_BUILD)/reports/2_1_floorplan.txt --def $(CHECK_DEF) || status=1; \
 	exit $$status
 
 # Scan shift through all chains of the stage's netlist
 scan-shift-sim:
 	python3 scripts/scan_shift_sim.py --odb $(CHECK_ODB) --chains $(FLOW_BUILD)/reports/3_place_scan.txt \
 	  --work $(FLOW_BUILD)/scan_shift
+
+# Four-state simulation of the stage's netlist: no control output unknown after reset
+x-reset-sim:
+	python3 scripts/x_reset_sim.py --odb $(CHECK_ODB) --work $(FLOW_BUILD)/x_reset

@@ -35,7 +35,7 @@ define report_corner
 	  flow/rsch/report_corner.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1)_report_$(2).log
 endef
 
-.PHONY: floorplan place cts grt ci-place flow-stamps
+.PHONY: floorplan place cts grt route fill final gds ci-place flow-stamps
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 
@@ -44,6 +44,14 @@ place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
+
+route: $(FLOW_BUILD)/5_2_route.odb
+
+fill: $(FLOW_BUILD)/5_3_fill.odb
+
+final: $(FLOW_BUILD)/6_final.odb
+
+gds: $(FLOW_BUILD)/6_final.gds
 
 flow-stamps:
 
@@ -65,6 +73,16 @@ $(STAMPS)/5_1_grt: flow-stamps
 	flow/stamp.sh $@ $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/rsch/corners.tcl flow/rsch/route.tcl \
 	  flow/rsch/report_corner.tcl
 
+$(STAMPS)/5_2_route: flow-stamps
+	flow/stamp.sh $@ $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/rsch/droute.tcl
+
+$(STAMPS)/5_3_fill: flow-stamps
+	flow/stamp.sh $@ $(FLOW_LIBRARY) flow/rsch/fill.tcl
+
+$(STAMPS)/6_final: flow-stamps
+	flow/stamp.sh $@ $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/rsch/corners.tcl flow/rsch/final.tcl \
+	  flow/rsch/report_corner.tcl
+
 $(FLOW_BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan
 	$(call run_stage,2_1_floorplan,floorplan.tcl)
 
@@ -84,6 +102,36 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(STAMPS)/5_1_grt
 	$(call run_stage,5_1_grt,route.tcl)
 	$(call report_corner,5_1_grt,slow) || { rm -f $@; exit 1; }
 	$(call report_corner,5_1_grt,fast) || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(STAMPS)/5_2_route
+	$(call run_stage,5_2_route,droute.tcl)
+
+$(FLOW_BUILD)/5_3_fill.odb: $(FLOW_BUILD)/5_2_route.odb $(STAMPS)/5_3_fill
+	$(call run_stage,5_3_fill,fill.tcl)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_fill.odb $(STAMPS)/6_final
+	$(call run_stage,6_final,final.tcl)
+	$(call report_corner,6_final,slow) || { rm -f $@; exit 1; }
+	$(call report_corner,6_final,fast) || { rm -f $@; exit 1; }
+
+# GDS from the final DEF and the cells' layouts. The fakeram and fakeregfile macros have no
+# layout in the kit, so their cells stay empty.
+GDS_TECH := $(FLOW_BUILD)/objects/klayout.lyt
+GDS_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach tag,R L,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(foreach macro,fakeram7_64x256 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+GDS_CELLS := $(foreach tag,R L,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(dir $(GDS_TECH))
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(GDS_TECH) \
+	  --lef-files $(GDS_LEFS) --reference-dir $(FLOW_BUILD)
+	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+	  -rd out_file=$(FLOW_BUILD)/6_final.tmp.gds -rd tech_file=$(GDS_TECH) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
+	mv $(FLOW_BUILD)/6_final.tmp.gds $@
 
 runs/rsch_place.png: $(BUILD)/$(DESIGN)/3_place.odb
 	cp $(BUILD)/$(DESIGN)/reports/3_place.png $@

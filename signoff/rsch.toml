@@ -69,3 +69,37 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Clock-domain crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_req_reg", "apb_ack_reg", "core_in_reset_reg", "core_reset_seen_reg"]
+reason = "the APB request and acknowledge of the four-phase handshake, the core-in-reset flag into pclk and its echo into clk, each through a two-flop rsch_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb_req_addr[*]_reg", "apb_req_wdata[*]_reg", "apb_req_write_reg"]
+reason = "the APB slave holds address, write data and direction from before it raises the request until the acknowledge returns, and clk reads them only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb_ack_rdata[*]_reg"]
+to = ["apb_prdata[*]_reg"]
+reason = "the core holds the read data from before it raises the acknowledge until the request falls, and pclk loads apb_prdata only after the synchronised acknowledge"
+
+# Resets
+# In the test modes each reset pin skips the first synchroniser stage and is driven on clk, so
+# the reset scheme holds in functional mode only.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1_reg"]
+modes = ["func"]
+reason = "rst_n is asynchronous to clk, and both of its edges pass the two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_prst_sync.stage1_reg"]
+modes = ["func"]
+reason = "presetn is asynchronous to pclk, and both of its edges pass the two-flop reset synchroniser"

@@ -1187,8 +1187,9 @@
       stop_generator();
     endtask
 
-    // In test modes presetn low clears the APB outputs at the next rising edge of clk, since the
-    // APB domain runs on clk. They must still hold at the falling edge before it.
+    // In test modes presetn low clears the APB outputs at the second rising edge of clk, since the
+    // APB domain runs on clk and the pin skips only the first synchroniser stage. They must still
+    // hold after the first.
     static task test_mode_apb_reset();
       logic [31:0] held;
       @(negedge clk);
@@ -1200,16 +1201,16 @@
       @(posedge clk);
       #(clk_period * random_range(10, 40) / 100.0);
       scan_apb_reset = 1'b1;
-      @(negedge clk);
+      @(posedge clk);
       #(clk_period / 10.0);
       if (apb_prdata !== held || apb_pready !== 1'b0 || apb_pslverr !== 1'b0) begin
-        fail($sformatf("apb: presetn in test mode changed prdata %h pready %b pslverr %b at a falling edge of clk",
+        fail($sformatf("apb: presetn in test mode changed prdata %h pready %b pslverr %b at the first rising edge of clk",
                        apb_prdata, apb_pready, apb_pslverr));
       end
       @(posedge clk);
       #(clk_period / 10.0);
       if (apb_prdata !== 32'h0 || apb_pready !== 1'b0 || apb_pslverr !== 1'b0) begin
-        fail($sformatf("apb: presetn in test mode left prdata %h pready %b pslverr %b after the next rising edge of clk",
+        fail($sformatf("apb: presetn in test mode left prdata %h pready %b pslverr %b after the second rising edge of clk",
                        apb_prdata, apb_pready, apb_pslverr));
       end
       #(3 * pclk_period);
@@ -1217,22 +1218,22 @@
       scan_apb_reset = 1'b0;
     endtask
 
-    // In test modes rst_n low clears mbist_done and mbist_fail at the next rising edge of clk
+    // In test modes rst_n low clears mbist_done and mbist_fail at the second rising edge of clk
     static task test_mode_core_reset();
       logic [20:0] flags;
       flags = mbist_fail;
       @(posedge clk);
       #(clk_period * random_range(10, 40) / 100.0);
       scan_core_reset = 1'b1;
-      @(negedge clk);
+      @(posedge clk);
       #(clk_period / 10.0);
       if (mbist_done !== 1'b1 || mbist_fail !== flags) begin
-        fail("mbist: rst_n in test mode changed mbist_done or mbist_fail before a rising edge of clk");
+        fail("mbist: rst_n in test mode changed mbist_done or mbist_fail at the first rising edge of clk");
       end
       @(posedge clk);
       #(clk_period / 10.0);
       if (mbist_done !== 1'b0 || mbist_fail !== 21'd0) begin
-        fail($sformatf("mbist: rst_n in test mode left mbist_done %b mbist_fail %h after the next rising edge of clk",
+        fail($sformatf("mbist: rst_n in test mode left mbist_done %b mbist_fail %h after the second rising edge of clk",
                        mbist_done, mbist_fail));
       end
       scan_core_reset = 1'b0;

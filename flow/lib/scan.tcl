@@ -18,7 +18,7 @@ proc scan_clock_root {inst} {
   return [$net getName]
 }
 
-# The flop that a synchroniser's first stage feeds, through inverters and buffers
+# The flop that a synchroniser's first stage feeds, through buffers and the test bypass gate
 proc scan_follower {inst} {
   set nets [list [[$inst findITerm QN] getNet]]
   for {set depth 0} {$depth < 4} {incr depth} {
@@ -31,8 +31,10 @@ proc scan_follower {inst} {
         if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"} {
           return $load
         }
-        if {[regexp {^(INV|BUF)} $master]} {
-          lappend next [[$load findITerm Y] getNet]
+        set output [$load findITerm Y]
+        if {![[$load getMaster] isBlock] && ![string match ICG* $master] && $output ne "NULL"
+            && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
         }
       }
     }

@@ -1,0 +1,36 @@
+# RSCH detailed routing, from 5_1_grt.odb
+
+source flow/rsch/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/reports.tcl
+
+read_kit
+read_db $build_dir/5_1_grt.odb
+set_estimates
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+if {![grt::have_routes]} {
+  error "5_1_grt.odb holds no global routes"
+}
+
+# Antennas
+# The ASAP7 technology LEF states no antenna rules, so this finds nothing today. It stays in the
+# stage so that a LEF with rules gets its diodes before the detailed route.
+repair_antennas
+
+# Detailed route
+# Signals stay on M2 to M7, as in global routing.
+file mkdir $build_dir/reports
+detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "Detailed route violations: $violations"
+
+check_antennas -report_file $build_dir/reports/5_2_route_antennas.rpt
+write_figures 5_2_route [dict merge [area_figures] [dict create router_violations $violations]]
+save_stage 5_2_route
+if {$violations > 0} {
+  error "$violations violations left by the detailed router"
+}
