@@ -20,10 +20,9 @@ if {![grt::have_routes]} {
 repair_antennas
 
 # Detailed route
-# Signals stay on M2 to M7, as in global routing.
+# Signals stay on M2 to M7, as set_estimates gives the router.
 file mkdir $build_dir/reports
 detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "Detailed route violations: $violations"

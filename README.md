@@ -39,7 +39,7 @@ still open, and every timing figure below is an estimate without extracted paras
 
 ## Using it
 
-The tools are those installed on the machine: Yosys (with `read_slang`), OpenROAD, Verilator,
+The tools are those installed on the machine: Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog,
 KLayout, and the project's sign-off command `signoff`, which judges every check of the block.
 Nothing in this repository copies or wraps its checks. `rumur` (Debian package) is needed only for
 `make model`.
@@ -50,8 +50,12 @@ Nothing in this repository copies or wraps its checks. `rumur` (Debian package) 
 | `make synth` | synthesis to `build/rsch/synth/rsch.v` |
 | `make place` | floorplan, power grid, placement and scan stitching to `build/rsch/3_place.odb` |
 | `make cts`, `make grt` | clock tree and global routing to `4_cts.odb` and `5_1_grt.odb` |
-| `make own-checks` | BIST schedule, SLVT share, hold-buffer area and outline on the latest stage |
+| `make route`, `make fill`, `make final` | detailed routing, fill and the final database with its netlist, abstract and per-corner SPEF |
+| `make gds` | the GDS, streamed by KLayout with the kit's layer map |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run` in all four modes and the own scripts below |
+| `make own-checks` | BIST schedule, SLVT share, hold-buffer area, outline, floorplan and scan chains on the latest stage |
 | `make scan-shift-sim` | a shift through all 16 chains of the stage's netlist |
+| `make x-reset-sim` | a four-state Icarus simulation of the stage's netlist, in which no control output may be unknown after reset |
 | `make model` | the two Murphi models (outside CI) |
 | `make test` | the reference model's tests |
 
