@@ -341,6 +341,20 @@ Sizing
 ``NUM_SQ`` is set once after the first synthesis to come nearest 50,000 cells. The figures are
 in runs/README.rst.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 8ab895e, whose last change made each reset in the test modes start
+from a register (capture and BIST setup of the reset tree in the clock-tree trial). From there on
+an RTL change needs a reason from a report, a review or a failing test. The outline at freeze:
+
+======================= ==========================================================
+die                     301.86 x 189.00 um
+core                    295.38 x 182.52 um, 53,912.8 um2, 1.618:1
+starting utilisation    50.0% (7,624 um2 of synthesised cells and 19,331 um2 of macros)
+after placement         52.45% with taps and macros (8,754.6 um2 of cells)
+======================= ==========================================================
+
 Floorplan
 ---------
 

@@ -35,7 +35,7 @@ define report_corner
 	  flow/rsch/report_corner.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1)_report_$(2).log
 endef
 
-.PHONY: floorplan place cts grt route fill final gds ci-place flow-stamps
+.PHONY: floorplan place cts grt route fill final gds views ci-place flow-stamps
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 
@@ -132,6 +132,21 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	  -rd out_file=$(FLOW_BUILD)/6_final.tmp.gds -rd tech_file=$(GDS_TECH) -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
 	mv $(FLOW_BUILD)/6_final.tmp.gds $@
+
+# Hand-off views: GDS, abstract, netlist, SPEF and constraints of the final stage, and a timing
+# view for each corner
+VIEWS := $(FLOW_BUILD)/views
+
+views: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  RSCH_CORNER=$$corner openroad -threads $(THREADS) -no_init -exit flow/rsch/views.tcl \
+	    > $(FLOW_BUILD)/logs/6_views_$$corner.log 2>&1 || exit 1; \
+	  cp $(FLOW_BUILD)/6_final_$$corner.spef $(VIEWS)/rsch_$$corner.spef; \
+	done
+	cp $(FLOW_BUILD)/6_final.gds $(VIEWS)/rsch.gds
+	cp $(FLOW_BUILD)/6_final.lef $(VIEWS)/rsch.lef
+	cp $(FLOW_BUILD)/6_final.v $(VIEWS)/rsch.v
 
 runs/rsch_place.png: $(BUILD)/$(DESIGN)/3_place.odb
 	cp $(BUILD)/$(DESIGN)/reports/3_place.png $@

@@ -2,6 +2,9 @@
 include = "signoff/rsch.limits.toml"
 design = "design.json"
 
+# Twice the tools' time-outs for 72,000 placed cells
+patience = 2
+
 [files]
 synth = "build/rsch/synth/rsch.v"
 odb = "build/rsch/6_final.odb"
