@@ -35,7 +35,7 @@ define report_corner
 	  flow/rsch/report_corner.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1)_report_$(2).log
 endef
 
-.PHONY: floorplan place cts grt route fill final gds views ci-place flow-stamps
+.PHONY: floorplan place cts grt route fill eco final gds views ci-place flow-stamps
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 
@@ -48,6 +48,8 @@ grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 
 fill: $(FLOW_BUILD)/5_3_fill.odb
+
+eco: $(FLOW_BUILD)/5_4_eco.odb
 
 final: $(FLOW_BUILD)/6_final.odb
 
@@ -79,6 +81,9 @@ $(STAMPS)/5_2_route: flow-stamps
 $(STAMPS)/5_3_fill: flow-stamps
 	flow/stamp.sh $@ $(FLOW_LIBRARY) flow/rsch/fill.tcl
 
+$(STAMPS)/5_4_eco: flow-stamps
+	flow/stamp.sh $@ $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/rsch/corners.tcl flow/rsch/extract.tcl flow/rsch/eco.tcl
+
 $(STAMPS)/6_final: flow-stamps
 	flow/stamp.sh $@ $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/rsch/corners.tcl flow/rsch/final.tcl \
 	  flow/rsch/report_corner.tcl
@@ -108,6 +113,15 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(STAMPS)/5_2_route
 
 $(FLOW_BUILD)/5_3_fill.odb: $(FLOW_BUILD)/5_2_route.odb $(STAMPS)/5_3_fill
 	$(call run_stage,5_3_fill,fill.tcl)
+
+# ECO on the extracted parasitics of the routed database. Its result does not feed the final
+# stage yet.
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_fill.odb $(STAMPS)/5_4_eco
+	for corner in slow fast; do \
+	  RSCH_CORNER=$$corner openroad -threads $(THREADS) -no_init -exit flow/rsch/extract.tcl \
+	    > $(FLOW_BUILD)/logs/5_4_extract_$$corner.log 2>&1 || exit 1; \
+	done
+	$(call run_stage,5_4_eco,eco.tcl)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_fill.odb $(STAMPS)/6_final
 	$(call run_stage,6_final,final.tcl)

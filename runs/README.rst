@@ -19,6 +19,11 @@ run commit    stage reached    WNS (ps)   TNS (ns)  hold      overflow DRC      
 8   c41ef6c   global route     0 (+12.3)  0         -9.0      0        not run        9,833   cts_grt.rst
 9   c41ef6c   global route     0 (+16.6)  0         +13.9     0        not run        9,850   cts_grt.rst
 10  4581db0   placement, scan  0          0         not run   not run  not run        8,732   this page
+11  8ab895e   placement, scan  -119.8     -0.4      not run   not run  not run        8,755   full_pass.rst
+12  8ab895e   clock tree       0 (+6.7)   0         +14.1     n/a      not run        10,018  full_pass.rst
+13  8ab895e   global route     0 (+9.4)   0         +15.9     0        not run        10,062  full_pass.rst
+14  8ab895e   detailed route   n/a        n/a       n/a       0        0 (router)     10,062  full_pass.rst
+15  8ab895e   GDS, sign-off    -239.3     -20.1     +3.6      0        0 (1 router)   10,062  full_pass.rst
 === ========= ================ ========== ========= ========= ======== ============== ======= ============
 
 Run 1 synthesised ``NUM_SQ`` = 16, 24 and 32 and set ``NUM_SQ`` to 16 (slack without wires; the
@@ -48,4 +53,8 @@ to the page-pointer macros,        cycles
 -119.5 ps (run 2's database)
 ================================== =========================================== =====================
 
-Not run yet: detailed routing, extraction, DRC, LVS, IR drop and power.
+Runs 11 to 15 are the first full pass (``make signoff`` in one build folder, the commits of
+8ab895e with the detailed router's layer fix of the next commit). Run 15's timing is the sign-off
+command's, on its own extraction, worst over all four modes at the slow corner (the BIST mode),
+and its hold is the worst over all modes and corners. Its DRC column gives the KLayout deck's
+markers outside the classes that stock blocks break, and in brackets the router checker's.

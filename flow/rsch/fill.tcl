@@ -3,6 +3,7 @@
 source flow/rsch/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/reports.tcl
+source flow/lib/power.tcl
 
 read_kit
 read_db $build_dir/5_2_route.odb

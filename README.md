@@ -7,35 +7,40 @@ realigned by dword, each command followed by its 16-byte NVMe completion entry. 
 are served by weighted round robin under posted-credit and completion-queue gating. It is one flat
 ASAP7 block at 900 MHz with 21 SRAM macros, scan and memory BIST.
 
-![Placed block](runs/rsch_place.png)
+![Routed block](runs/rsch_route.png)
 
-The picture shows the placed block (cell density), macro rows on the north and south edges and
-the data flow from west to east in the centre band.
+The picture shows the routed block without its supply grid: macro rows on the north and south
+edges and the data flow from west to east in the centre band.
 
-**Status: not signed off.** The design is synthesised, placed with its scan chains stitched, and
-taken through the clock tree and global routing in a trial. Detailed routing, GDS and a full
-`signoff run` have not been done yet, so every sign-off check beyond function and constraints is
-still open, and every timing figure below is an estimate without extracted parasitics.
+**Status: not signed off.** The full design has been taken from RTL to a routed, filled GDS by
+`make signoff`, and one complete `signoff run` in all four modes gave SIGNOFF FAIL: 23 checks
+pass and 5 fail (slack, electrical, IR drop, one routing marker, and the RTL comparison).
+Every miss stands in `signoff/pending` with its figure, and runs/full_pass.rst gives the causes.
+The RTL is frozen at commit 8ab895e.
 
 ## Targets and results
 
+Figures are from the sign-off run of runs/full_pass.rst (run 15), unless a row says otherwise.
+Macro timing rests on typical-only views, so every path through a macro is an estimate.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate | at most 146 cycles per 4 KB read | 145 | bench `workload`, commit 5a5d850 |
-| last beat in to header out | at most 13 cycles | 12 | bench `latency`, commit 5a5d850 |
-| main clock, setup at SS with 5% OCV | 1.111 ns, slack at least 0 | 0 violations after placement with scan chains (ideal clocks, placement parasitics: an estimate) | runs/README.rst run 10, commit 4581db0 |
-| setup and hold after the clock tree, at SS and FF | slack at least 0 | setup +16.6 / +275.5 ps, hold +34.1 / +13.9 ps at global route (estimates, on an unstitched placement) | runs/cts_grt.rst, run 9 |
-| size | about 50,000 cells | 55,897 cells at `NUM_SQ` = 16, the nearest legal value | runs/sizing.rst, commit 5a5d850 |
-| outline | about 1.6:1 at 50% starting utilisation | core 295.2 x 182.5 um (1.617:1), 50.0% | runs/placement.rst, commit 5a5d850 |
-| macros | 21 | 21 | runs/placement.rst |
-| BIST | every macro in at most 6,000 cycles, at most 10 active, a fail flag per macro | 3,848 cycles, 10 active at most, each of the 21 flags seen alone on an injected fault (RTL) | bench `mbist`, commit ac5ef26 |
-| scan | 16 chains within 2%, port registers included | 16 chains of 660 and 661 flops (0.15%), all 10,566 flops; shift simulation passes on the placed netlist | `make ci-place`, `make scan-shift-sim`, commit 4581db0 |
-| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | `make own-checks`, runs/cts_grt.rst |
-| hold buffers | under 10% of cell area | 3.18% (4,291 buffers) after the clock tree and global route | runs/cts_grt.rst, run 9 |
-| global route | no overflow | 0 overflow on every layer | runs/cts_grt.rst, run 9 |
-| static IR drop | at most 3% per rail at SS | not run | |
-| coverage | 90% of lines and branches | 99.6% and 99.6% | `signoff --only coverage`, commit ac5ef26 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants`, commit ac5ef26 |
+| sustained rate | at most 146 cycles per 4 KB read | 145 | bench `workload`, sign-off run 15 |
+| last beat in to header out | at most 13 cycles | 12 | bench `latency`, sign-off run 15 |
+| setup, all modes at SS, TT and FF | slack at least 0 | -28 ps func and capture, -239 ps BIST, at SS; met at TT and FF and in shift | run 15 |
+| hold, all modes and corners | slack at least 0 | +3.6 ps worst (FF) | run 15 |
+| size | about 50,000 cells | 50,194 logic cells at `NUM_SQ` = 16, the nearest legal value (55,844 with buffers and ties) | run 15 |
+| outline at RTL freeze | about 1.6:1 at 50% starting utilisation | die 301.86 x 189.00 um, core 295.38 x 182.52 um (53,913 um2, 1.618:1), 50.0% at start, 54.9% routed | run 15 |
+| macros | 21 | 21 | run 15 |
+| static IR drop | at most 3% per rail at SS | 3.41% VDD, 3.16% VSS (miss) | run 15 |
+| power at SS | not limited | 145.2 mW, 123.9 mW of it in the macros | run 15 |
+| DRC, LVS | no class beyond a stock block's | DRC 0, LVS clean; 1 router marker (miss) | run 15 |
+| BIST | every macro in at most 6,000 cycles, at most 10 active, a fail flag per macro | 3,848 cycles, 10 active at most, each of the 21 flags seen alone on an injected fault, also on the final netlist (gatesim) | run 15, `make own-checks` |
+| scan | 16 chains within 2%, port registers included | 16 chains of 660 and 661 flops (0.15%), all 10,566 flops | `make own-checks`, run 15 |
+| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | `make own-checks`, run 15 |
+| hold buffers | under 10% of cell area | 9.63% (13,292 buffers) | `make own-checks`, run 15 |
+| coverage | 90% of lines and branches | 99.6% and 99.6% | run 15 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | run 15 |
 
 ## Using it
 
@@ -79,12 +84,19 @@ cache folder; a clean checkout rebuilds everything into it.
 
 ## Open items
 
-- Detailed routing, GDS and the full sign-off run in all four modes.
-- The clock-tree trial ran on a placement before scan stitching; it has to be repeated on the
-  stitched placement. In capture and BIST modes `rst_n` misses its 1.111 ns bound by about 150 ps
-  there (reset fan-out), and shift mode has not been timed.
-- `make signoff` (the full rebuild to GDS with the sign-off run) does not exist yet.
-- The placer leaves the east end of the centre band sparse; the TLP builder's datapath is not yet
-  held near the east port.
+- Setup at SS: 42 CQ free-count endpoints at -28 ps in func and capture, and the BIST write-bit
+  net at -239 ps, which placement buffered as a chain of 16 buffers. `make eco` (not yet part of
+  `make signoff`) repairs both on the extracted routed database, with port buffers and slew.
+- 63 pins over the 0.32 ns slew limit at SS, and 107 ports without a buffer.
+- IR drop of 3.41% on VDD at the west macros' supply pins. The power grid needs more straps or
+  vias there.
+- The `rtl` check cannot pair about 450 registers, because synthesis names them after the nets
+  that they drive. Synthesis should keep the RTL's register names.
+- Hold buffers are 9.63% of the cell area, close to the 10% limit, mostly on scan links
+  between gated and ungated clock branches. Stitching the chains in clock-tree order would
+  remove most of them.
+- The flow's own final-stage timing extracts without via resistance and reads about 100 ps
+  optimistic. Sign-off's figures are the ones given.
+- Hand-off Liberty views (`make views`) have not been built yet.
 - Mutant 8 (redundant writes to bank 7 that beat 7 always overwrites under the 512-byte length
-  contract) survives; it is not visible at the ports within the contracts.
+  contract) survives. It is not visible at the ports within the contracts.
