@@ -38,7 +38,7 @@ input tie cells removed (56,498 cells, 52.4% utilisation with taps and macros, c
 RTL changes from these runs
 ---------------------------
 
-Two changes came from the placed timing reports, before RTL freeze.
+Three changes came from the timing reports, before RTL freeze at 8ab895e.
 
 ================================== =========================================== =====================
 report line                        change                                      result
@@ -51,6 +51,10 @@ to the staging banks, -101.3 ps;   loaded straight from the port register when
 ``u_cmd_port.read_pointer[0]_reg`` nothing waits, so the latency stays at 12
 to the page-pointer macros,        cycles
 -119.5 ps (run 2's database)
+``rst_n`` to the reset inputs and  In test modes the pin loads the reset       run 15: capture and
+the clock gates' enables in        synchroniser's second flop instead of       BIST reset paths
+capture and BIST, up to -168 ps    replacing its output, so the reset tree     meet timing
+(run 9, before repair)             starts from a register in every mode
 ================================== =========================================== =====================
 
 Runs 11 to 15 are the first full pass (``make signoff`` in one build folder, the commits of
