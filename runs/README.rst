@@ -5,26 +5,27 @@ One row for each run that decided something. Timing is functional setup at the s
 5% OCV, 10% on the macros and 35 ps of uncertainty. Before the clock tree, clocks are ideal and
 parasitics are placement estimates. Area is standard-cell area without macros.
 
-=== ========= ================ ========== ========= ========= ======== ============== ======= ============
-run commit    stage reached    WNS (ps)   TNS (ns)  hold      overflow DRC            area    record
-                                                                                      (um2)
-=== ========= ================ ========== ========= ========= ======== ============== ======= ============
-1   52034b1   synthesis x3     -129.6     n/a       -6.5      n/a      n/a            7,633   sizing.rst
-2   ac5ef26   placement        -119.5     -13.7     not run   not run  not run        n/a     placement.rst
-3   ac5ef26   placement        -81.9      -11.0     not run   not run  not run        n/a     placement.rst
-4   5a5d850   placement        0 (+22.8)  0         not run   not run  not run        9,193   placement.rst
-5   c41ef6c   clock tree       0 (+6.3)   0         -7.8      n/a      not run        9,771   cts_grt.rst
-6   c41ef6c   global route     -32.1      -3.3      -13.7     0        not run        9,771   cts_grt.rst
-7   c41ef6c   clock tree       0 (+6.3)   0         +17.0     n/a      not run        9,832   cts_grt.rst
-8   c41ef6c   global route     0 (+12.3)  0         -9.0      0        not run        9,833   cts_grt.rst
-9   c41ef6c   global route     0 (+16.6)  0         +13.9     0        not run        9,850   cts_grt.rst
-10  4581db0   placement, scan  0          0         not run   not run  not run        8,732   this page
-11  8ab895e   placement, scan  -119.8     -0.4      not run   not run  not run        8,755   full_pass.rst
-12  8ab895e   clock tree       0 (+6.7)   0         +14.1     n/a      not run        10,018  full_pass.rst
-13  8ab895e   global route     0 (+9.4)   0         +15.9     0        not run        10,062  full_pass.rst
-14  8ab895e   detailed route   n/a        n/a       n/a       0        0 (router)     10,062  full_pass.rst
-15  8ab895e   GDS, sign-off    -239.3     -20.1     +3.6      0        0 (1 router)   10,062  full_pass.rst
-=== ========= ================ ========== ========= ========= ======== ============== ======= ============
+=== ========= ================ ========== ========= ========= ======== =============== ======= ============
+run commit    stage reached    WNS (ps)   TNS (ns)  hold      overflow DRC             area    record
+                                                                                       (um2)
+=== ========= ================ ========== ========= ========= ======== =============== ======= ============
+1   52034b1   synthesis x3     -129.6     n/a       -6.5      n/a      n/a             7,633   sizing.rst
+2   ac5ef26   placement        -119.5     -13.7     not run   not run  not run         n/a     placement.rst
+3   ac5ef26   placement        -81.9      -11.0     not run   not run  not run         n/a     placement.rst
+4   5a5d850   placement        0 (+22.8)  0         not run   not run  not run         9,193   placement.rst
+5   c41ef6c   clock tree       0 (+6.3)   0         -7.8      n/a      not run         9,771   cts_grt.rst
+6   c41ef6c   global route     -32.1      -3.3      -13.7     0        not run         9,771   cts_grt.rst
+7   c41ef6c   clock tree       0 (+6.3)   0         +17.0     n/a      not run         9,832   cts_grt.rst
+8   c41ef6c   global route     0 (+12.3)  0         -9.0      0        not run         9,833   cts_grt.rst
+9   c41ef6c   global route     0 (+16.6)  0         +13.9     0        not run         9,850   cts_grt.rst
+10  4581db0   placement, scan  0          0         not run   not run  not run         8,732   this page
+11  8ab895e   placement, scan  -119.8     -0.4      not run   not run  not run         8,755   full_pass.rst
+12  8ab895e   clock tree       0 (+6.7)   0         +14.1     n/a      not run         10,018  full_pass.rst
+13  8ab895e   global route     0 (+9.4)   0         +15.9     0        not run         10,062  full_pass.rst
+14  8ab895e   detailed route   n/a        n/a       n/a       0        0 (router)      10,062  full_pass.rst
+15  8ab895e   GDS, sign-off    -239.3     -20.1     +3.6      0        0 (1 router)    10,062  full_pass.rst
+16  68f8ff0   ECO, stopped     n/a        n/a       n/a       n/a      24,384 (iter 0) n/a     full_pass.rst
+=== ========= ================ ========== ========= ========= ======== =============== ======= ============
 
 Run 1 synthesised ``NUM_SQ`` = 16, 24 and 32 and set ``NUM_SQ`` to 16 (slack without wires; the
 row shows the chosen size). Runs 2 to 4 are the full design placed on the designed floorplan.
@@ -61,4 +62,5 @@ Runs 11 to 15 are the first full pass (``make signoff`` in one build folder, the
 8ab895e with the detailed router's layer fix of the next commit). Run 15's timing is the sign-off
 command's, on its own extraction, worst over all four modes at the slow corner (the BIST mode),
 and its hold is the worst over all modes and corners. Its DRC column gives the KLayout deck's
-markers outside the classes that stock blocks break, and in brackets the router checker's.
+markers outside the classes that stock blocks break, and in brackets the router checker's. Run 16
+is the ECO stage on run 15's database, stopped after the detailed router's first iteration.

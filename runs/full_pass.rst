@@ -213,7 +213,16 @@ run 15's database, found::
     Nets routed again: 1123
 
 The functional and BIST repairs both end at +3.5 ps on the session's view, and hold needed 21
-buffers.
+buffers. The detailed route that followed did not keep the existing wiring. Its first iteration
+took 43 minutes and ended with as many markers as the first full route::
+
+    [INFO DRT-0199]   Number of violations = 24384.
+    Total wire length = 861260 um.
+
+We stopped it there. The router took up the whole layout again, not only the 1,123 touched nets,
+so an ECO costs as much as the full detailed route (about 2 hours). The cause is not known yet.
+The next step is to check whether the incremental global route marks every net, and to try the
+ECO without ``remove_fillers`` and with the port buffers moved into placement, where they belong.
 
 Not run or not judged
 ---------------------

@@ -86,7 +86,8 @@ cache folder; a clean checkout rebuilds everything into it.
 
 - Setup at SS: 42 CQ free-count endpoints at -28 ps in func and capture, and the BIST write-bit
   net at -239 ps, which placement buffered as a chain of 16 buffers. `make eco` (not yet part of
-  `make signoff`) repairs both on the extracted routed database, with port buffers and slew.
+  `make signoff`) repairs both on the extracted routed database, with port buffers and slew, but
+  its detailed route took up the whole layout again and was stopped (runs/full_pass.rst).
 - 63 pins over the 0.32 ns slew limit at SS, and 107 ports without a buffer.
 - IR drop of 3.41% on VDD at the west macros' supply pins. The power grid needs more straps or
   vias there.
