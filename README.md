@@ -16,7 +16,8 @@ edges and the data flow from west to east in the centre band.
 `make signoff`, and one complete `signoff run` in all four modes gave SIGNOFF FAIL: 23 checks
 pass and 5 fail (slack, electrical, IR drop, one routing marker, and the RTL comparison).
 Every miss stands in `signoff/pending` with its figure, and runs/full_pass.rst gives the causes.
-The RTL is frozen at commit 8ab895e.
+That run reran every stage from synthesis, but in a build folder that held earlier stages, so a
+rebuild from a clean checkout to GDS is still to be done. The RTL is frozen at commit 8ab895e.
 
 ## Targets and results
 
