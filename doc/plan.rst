@@ -380,9 +380,11 @@ Pins: ``bm_`` centred on the west edge, ``tlp_`` and ``fc_`` centred on the east
 may cross them on M5 to M7.
 
 Power: M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, macro grids of M5 straps at
-2.16 um crossing the macros' M4 pins, and an M8/M9 mesh at 21.6 um whose M9 straps are the
-block's supply pins. M6 and M8 both run east-west, so sparse M7 straps under the M9 straps join
-them. Signals route on M2 to M7. Static IR drop must be
+2.16 um crossing the macros' M4 pins, M7 and M8 straps at 10.8 um, and M9 straps at 21.6 um,
+which are the block's supply pins. M6 and M8 both run east-west, and the M7 straps join them.
+M7 and M8 run at half the M9 pitch because the macros' current reaches M7 along the narrow M6
+straps, which the first full pass showed to be most of the drop at the west macros. Signals
+route on M2 to M7. Static IR drop must be
 at most 3% of 0.63 V (18.9 mV) per rail at the slow corner, where the macros alone draw 92 mA.
 
 Clocking: one ``clk`` tree from the south edge serves flops and macro clock pins together; a

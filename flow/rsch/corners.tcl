@@ -41,3 +41,16 @@ proc report_corners {corners} {
   }
   return $figures
 }
+
+# Setup repair in the functional and then the BIST setting of the mode pins, to a margin in ps.
+# test_mode and scan_en stay held as in the functional mode when it returns, and mbist_mode at 0
+# as the flow constraints hold it.
+proc repair_setup_by_mode {margin} {
+  foreach {test_mode scan_enable mbist} {0 0 0 1 0 1} {
+    set_case_analysis $test_mode [get_ports test_mode]
+    set_case_analysis $scan_enable [get_ports scan_en]
+    set_case_analysis $mbist [get_ports mbist_mode]
+    repair_timing -setup -repair_tns 100 -setup_margin $margin
+  }
+  set_case_analysis 0 [get_ports {test_mode scan_en mbist_mode}]
+}

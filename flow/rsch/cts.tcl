@@ -139,11 +139,13 @@ set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 estimate_parasitics -placement
 
-# Setup is repaired with the mode pins held as in the functional mode. They are static in every
-# mode but shift, whose clock is 5 ns, and left free they would time test_mode and scan_en at
-# 1.111 ns into clock gates that sit early in the tree.
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -repair_tns 100
+# Setup is repaired with the mode pins held as in the functional mode, and then as in the BIST
+# mode, whose collar paths the flow constraints hold out with mbist_mode at 0. The mode pins are
+# static in every mode but shift, whose clock is 5 ns, and left free they would time test_mode and
+# scan_en at 1.111 ns into clock gates that sit early in the tree. In the first full pass no
+# stage repaired the BIST setting, and sign-off found 340 collar endpoints 239 ps short behind a
+# chain of 16 buffers.
+repair_setup_by_mode $setup_margin_cts
 
 # Hold is repaired in the functional, capture and shift settings of the mode pins in turn. With
 # them free, the mode pins' setup misses at 1.111 ns make the repair refuse to delay the port

@@ -15,7 +15,8 @@ set_voltage_domain -name Core -power VDD -ground VSS
 
 # Core grid
 # Rails on M1 and M2, straps on M5 and M6, and the M8/M9 mesh whose M9 straps are the block's
-# supply pins. M6 and M8 both run east-west, so sparse M7 straps under the M9 straps join them.
+# supply pins. M6 and M8 both run east-west, so M7 straps, under each M9 strap and midway
+# between them, join them.
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins

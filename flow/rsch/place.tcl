@@ -27,11 +27,23 @@ stitch_scan_chains $scan_chains $scan_lane_width $scan_first_stages BUFx2_ASAP7_
 estimate_parasitics -placement
 report_design_area
 
+# Port buffers
+# Each switching port gets a buffer of its own beside its pin, so that the port sees one known
+# load and the logic behind it one known driver. buffer_ports skips clocks and ports under case
+# analysis, so the mode pins are freed first. pclk is no clock in the flow constraints, and its
+# net is held out, so that its tree starts at the pin like clk's.
+unset_case_analysis [get_ports $mode_ports]
+set pclk_net [get_nets pclk]
+set_dont_touch $pclk_net
+buffer_ports -inputs -outputs
+unset_dont_touch $pclk_net
+
 # Electrical repair
 # The mode pins fan out to every scan flop, clock gate and collar mux. The constraints hold some
 # of them constant, and repair would then leave their nets unbuffered, so it sees them free.
-unset_case_analysis [get_ports $mode_ports]
-repair_design
+# The slew margin leaves room for the routed wires, which after the first full pass left 63 pins
+# up to 0.352 ns against the Liberty limit of 0.32 ns.
+repair_design -slew_margin $slew_margin
 report_design_area
 
 # Tie cells that the scan inputs freed

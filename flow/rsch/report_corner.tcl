@@ -15,10 +15,11 @@ read_db $build_dir/$stage.odb
 set_placed_estimates
 
 # Parasitics come first, because the constraints measure the tree's mean arrival. The final
-# stage is extracted here, and a global-routed stage leaves the estimates from its routes beside
-# its database.
+# stage is extracted here, with the cuts' resistance as sign-off extracts it, and a global-routed
+# stage leaves the estimates from its routes beside its database.
 set spef [glob -nocomplain $build_dir/$stage.spef]
 if {$stage eq "6_final"} {
+  set_via_resistance
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/6_final_$corner.spef
 } elseif {[llength $spef] > 0} {

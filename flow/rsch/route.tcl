@@ -27,13 +27,15 @@ global_route -congestion_iterations 50 -verbose \
 
 # Repair on the routes' parasitics
 # Routed clock wires shift the tree's arrivals by a few tens of ps against the M5 estimate, the
-# macros' clock pins most, so setup and hold are repaired once more with the mode pins held as
-# in the clock tree stage, and the changed nets are routed again. Legalisation undoes the
+# macros' clock pins most, so slew, setup and hold are repaired once more with the mode pins held
+# as in the clock tree stage, and the changed nets are routed again. The setup margin covers the
+# gap from these estimates to the extracted layout. Legalisation undoes the
 # placement's mirroring, so that is redone.
 estimate_parasitics -global_routing
 global_route -start_incremental
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports $mode_ports]
+repair_design -slew_margin $slew_margin
+repair_setup_by_mode $setup_margin_grt
 set hold_margin 20
 foreach {test_mode scan_enable} {0 0 1 0 1 1} {
   set_case_analysis $test_mode [get_ports test_mode]

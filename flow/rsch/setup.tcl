@@ -91,8 +91,13 @@ set rail_pitch 0.54
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.0}
-set strap_m7 {width 0.544 spacing 0.448 pitch 21.6 offset 5.0}
-set mesh_m8 {width 1.6 spacing 0.4 pitch 21.6 offset 5.0}
+# M7 and M8 at half the M9 pitch: in the first full pass the west macros' supply pins dropped
+# 3.41%, nearly all of it from the macros' own current running along the 0.288 um M6 straps
+# (1.3 ohm/um) to M7 straps 21.6 um apart. With the macros' power of that run on the floorplan's
+# grid, the drop was 21.4 mV at 21.6 um, 14.8 mV with M7 at 10.8 um and 12.0 mV with M8 also at
+# 10.8 um.
+set strap_m7 {width 0.544 spacing 0.448 pitch 10.8 offset 5.0}
+set mesh_m8 {width 1.6 spacing 0.4 pitch 10.8 offset 5.0}
 set mesh_m9 {width 1.6 spacing 0.4 pitch 21.6 offset 5.0}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
@@ -101,3 +106,10 @@ set cut_pitch_m8_m9 0.114
 set place_density 0.62
 set timing_reweight_overflow {30}
 set place_padding 1
+
+# Repair margins
+# Slew margin in percent of the Liberty limit. Setup margin in ps at global routing, where the
+# first full pass left 37 ps between the flow's +9.4 ps and sign-off's -27.8 ps at SS.
+set slew_margin 15
+set setup_margin_cts 20
+set setup_margin_grt 40
