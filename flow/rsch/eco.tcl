@@ -21,13 +21,13 @@ set block [ord::get_db_block]
 # Cells before the repair
 set cells_before {}
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 
 # Port buffers
-# Sign-off wants a buffer at every switching port. Placement's repair left 107 ports wired
-# straight into logic. The mode pins are under case analysis in the flow constraints, and
-# buffer_ports skips those, so they are freed first.
+# Sign-off wants a buffer at every switching port. Placement buffers them all, so this finds work
+# only where a later repair has wired a port straight into logic. The mode pins are under case
+# analysis in the flow constraints, and buffer_ports skips those, so they are freed first.
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports $mode_ports]
@@ -54,14 +54,30 @@ foreach {test_mode scan_enable mbist} {0 0 0 1 0 0 1 1 0 1 0 1} {
   repair_timing -hold -hold_margin $hold_margin
 }
 unset_case_analysis [get_ports $mode_ports]
+
+# Only new and resized cells move
+# Legalising the new cells otherwise pushes their neighbours aside, and every moved cell's nets
+# lose their wires. Cells that the repair left alone are locked while the placer runs.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 1] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
-optimize_mirroring
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "Cells locked during legalisation: [llength $locked]"
 
 # New, moved and resized cells lose the wires of their nets, which the router then routes again
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
