@@ -25,6 +25,10 @@ run commit    stage reached    WNS (ps)   TNS (ns)  hold      overflow DRC      
 14  8ab895e   detailed route   n/a        n/a       n/a       0        0 (router)      10,062  full_pass.rst
 15  8ab895e   GDS, sign-off    -239.3     -20.1     +3.6      0        0 (1 router)    10,062  full_pass.rst
 16  68f8ff0   ECO, stopped     n/a        n/a       n/a       n/a      24,384 (iter 0) n/a     full_pass.rst
+17  8ab895e   floorplan grid   n/a        n/a       n/a       n/a      n/a             n/a     second_pass.rst
+18  ec708db   GDS, sign-off    0 (+13.3)  0         +12.2     0        0 (0 router)    10,100  second_pass.rst
+19  8ab895e   synthesis names  n/a        n/a       n/a       n/a      n/a             n/a     second_pass.rst
+20  4bca4d6   sign-off again   0 (+13.3)  0         +12.2     0        0 (0 router)    10,100  second_pass.rst
 === ========= ================ ========== ========= ========= ======== =============== ======= ============
 
 Run 1 synthesised ``NUM_SQ`` = 16, 24 and 32 and set ``NUM_SQ`` to 16 (slack without wires; the
@@ -64,3 +68,10 @@ command's, on its own extraction, worst over all four modes at the slow corner (
 and its hold is the worst over all modes and corners. Its DRC column gives the KLayout deck's
 markers outside the classes that stock blocks break, and in brackets the router checker's. Run 16
 is the ECO stage on run 15's database, stopped after the detailed router's first iteration.
+
+Runs 17 to 20 are the second pass. Run 17 is a power-grid trial on the floorplan database of
+run 15's build. Run 18 is ``make signoff`` from a clean clone of ec708db in an empty build
+folder, on 10 threads; its timing is sign-off's, worst over all four modes at the slow corner
+(the BIST mode), and its hold the worst over all modes and corners. Run 19 is a synthesis trial
+that renamed flops and ran only the ``rtl`` check on each netlist; synthesis is unchanged. Run 20
+is ``signoff run`` again on run 18's layout, with the pending list of 4bca4d6.

@@ -12,36 +12,38 @@ ASAP7 block at 900 MHz with 21 SRAM macros, scan and memory BIST.
 The picture shows the routed block without its supply grid: macro rows on the north and south
 edges and the data flow from west to east in the centre band.
 
-**Status: not signed off.** The full design has been taken from RTL to a routed, filled GDS by
-`make signoff`, and one complete `signoff run` in all four modes gave SIGNOFF FAIL: 23 checks
-pass and 5 fail (slack, electrical, IR drop, one routing marker, and the RTL comparison).
-Every miss stands in `signoff/pending` with its figure, and runs/full_pass.rst gives the causes.
-That run reran every stage from synthesis, but in a build folder that held earlier stages, so a
-rebuild from a clean checkout to GDS is still to be done. The RTL is frozen at commit 8ab895e.
+**Status: not signed off.** `make signoff` rebuilt the full design from a clean clone of
+ec708db, in an empty build folder, to a routed, filled GDS (run 18 in runs/README.rst). On that
+layout, `signoff run` with the present pending list gives SIGNOFF OPEN (run 20): every check
+passes but the RTL comparison (`rtl`), whose two rows stand in `signoff/pending`. Setup and hold
+are met in all four modes at SS, TT and FF. The RTL is frozen at commit 8ab895e.
+runs/second_pass.rst gives the changes from the first pass and the figures.
 
 ## Targets and results
 
-Figures are from the sign-off run of runs/full_pass.rst (run 15), unless a row says otherwise.
-Macro timing rests on typical-only views, so every path through a macro is an estimate.
+Figures are from the sign-off run of runs/second_pass.rst (run 18, the clean rebuild), unless a
+row says otherwise. Macro timing rests on typical-only views, so every path through a macro is
+an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate | at most 146 cycles per 4 KB read | 145 | bench `workload`, sign-off run 15 |
-| last beat in to header out | at most 13 cycles | 12 | bench `latency`, sign-off run 15 |
-| setup, all modes at SS, TT and FF | slack at least 0 | -28 ps func and capture, -239 ps BIST, at SS; met at TT and FF and in shift | run 15 |
-| hold, all modes and corners | slack at least 0 | +3.6 ps worst (FF) | run 15 |
-| size | about 50,000 cells | 50,194 logic cells at `NUM_SQ` = 16, the nearest legal value (55,844 with buffers and ties) | run 15 |
-| outline at RTL freeze | about 1.6:1 at 50% starting utilisation | die 301.86 x 189.00 um, core 295.38 x 182.52 um (53,913 um2, 1.618:1), 50.0% at start, 54.9% routed | run 15 |
-| macros | 21 | 21 | run 15 |
-| static IR drop | at most 3% per rail at SS | 3.41% VDD, 3.16% VSS (miss) | run 15 |
-| power at SS | not limited | 145.2 mW, 123.9 mW of it in the macros | run 15 |
-| DRC, LVS | no class beyond a stock block's | DRC 0, LVS clean; 1 router marker (miss) | run 15 |
-| BIST | every macro in at most 6,000 cycles, at most 10 active, a fail flag per macro | 3,848 cycles, 10 active at most, each of the 21 flags seen alone on an injected fault, also on the final netlist (gatesim) | run 15, `make own-checks` |
-| scan | 16 chains within 2%, port registers included | 16 chains of 660 and 661 flops (0.15%), all 10,566 flops | `make own-checks`, run 15 |
-| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | `make own-checks`, run 15 |
-| hold buffers | under 10% of cell area | 9.63% (13,292 buffers) | `make own-checks`, run 15 |
-| coverage | 90% of lines and branches | 99.6% and 99.6% | run 15 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | run 15 |
+| sustained rate | at most 146 cycles per 4 KB read | 145 | bench `workload`, run 18 |
+| last beat in to header out | at most 13 cycles | 12 | bench `latency`, run 18 |
+| setup, all modes at SS, TT and FF | slack at least 0 | +13.3 ps worst (BIST at SS); func and capture +30.4 ps at SS | run 18 |
+| hold, all modes and corners | slack at least 0 | +12.2 ps worst (FF) | run 18 |
+| size | about 50,000 cells | 50,194 logic cells at `NUM_SQ` = 16, the nearest legal value (55,844 with buffers and ties) | run 18 |
+| outline at RTL freeze | about 1.6:1 at 50% starting utilisation | die 301.86 x 189.00 um, core 295.38 x 182.52 um (53,913 um2, 1.618:1), 50.0% at start, 54.95% routed | run 18 |
+| macros | 21 | 21 | run 18 |
+| static IR drop | at most 3% per rail at SS | 1.90% VDD (12.0 mV), 1.88% VSS | run 18 |
+| power at SS | not limited | 145.4 mW, 123.9 mW of it in the macros | run 18 |
+| DRC, LVS | no class beyond a stock block's | DRC 0, LVS clean, 0 router markers | run 18 |
+| BIST | every macro in at most 6,000 cycles, at most 10 active, a fail flag per macro | 3,848 cycles, 10 active at most, each of the 21 flags seen alone on an injected fault, also on the final netlist (gatesim) | run 18, `make own-checks` |
+| scan | 16 chains within 2%, port registers included | 16 chains of 660 and 661 flops (0.15%), all 10,566 flops; shift simulation passes all 16 on the final netlist | `make own-checks`, run 18 |
+| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | `make own-checks`, run 18 |
+| hold buffers | under 10% of cell area | 8.94% (12,388 buffers) | `make own-checks`, run 18 |
+| clock slew | at most 60 ps | 56.3 ps | run 18 |
+| coverage | 90% of lines and branches | 99.6% and 99.6% | run 18 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | run 18 |
 
 ## Using it
 
@@ -58,6 +60,8 @@ Nothing in this repository copies or wraps its checks. `rumur` (Debian package) 
 | `make cts`, `make grt` | clock tree and global routing to `4_cts.odb` and `5_1_grt.odb` |
 | `make route`, `make fill`, `make final` | detailed routing, fill and the final database with its netlist, abstract and per-corner SPEF |
 | `make gds` | the GDS, streamed by KLayout with the kit's layer map |
+| `make views` | hand-off views in `build/rsch/views`: GDS, abstract, netlist, SPEF and constraints, and a Liberty timing view for each corner, written one corner a session |
+| `make eco` | timing and electrical repair on the extracted routed database to `5_4_eco.odb`; not part of `make signoff`, and the final stage does not read it |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` in all four modes and the own scripts below |
 | `make own-checks` | BIST schedule, SLVT share, hold-buffer area, outline, floorplan and scan chains on the latest stage |
 | `make scan-shift-sim` | a shift through all 16 chains of the stage's netlist |
@@ -85,20 +89,20 @@ cache folder; a clean checkout rebuilds everything into it.
 
 ## Open items
 
-- Setup at SS: 42 CQ free-count endpoints at -28 ps in func and capture, and the BIST write-bit
-  net at -239 ps, which placement buffered as a chain of 16 buffers. `make eco` (not yet part of
-  `make signoff`) repairs both on the extracted routed database, with port buffers and slew, but
-  its detailed route took up the whole layout again and was stopped (runs/full_pass.rst).
-- 63 pins over the 0.32 ns slew limit at SS, and 107 ports without a buffer.
-- IR drop of 3.41% on VDD at the west macros' supply pins. The power grid needs more straps or
-  vias there.
-- The `rtl` check cannot pair about 450 registers, because synthesis names them after the nets
-  that they drive. Synthesis should keep the RTL's register names.
-- Hold buffers are 9.63% of the cell area, close to the 10% limit, mostly on scan links
-  between gated and ungated clock branches. Stitching the chains in clock-tree order would
-  remove most of them.
-- The flow's own final-stage timing extracts without via resistance and reads about 100 ps
-  optimistic. Sign-off's figures are the ones given.
-- Hand-off Liberty views (`make views`) have not been built yet.
+- The `rtl` check fails on 623 of 10,495 registers and on 21 macro enables behind them (run 18).
+  Synthesis names about 2,000 flops after top-level nets. A trial that named every flop after
+  its own register raised the count to 2,783 (run 19), so synthesis is unchanged. `equiv` and
+  `gatesim` pass on the same netlist.
+- The flow's own final-stage timing, even with the cuts' resistance, reads setup 100 ps or more
+  better than sign-off and shows hold misses that sign-off does not. Sign-off's figures are the
+  ones given.
+- Clock slew is 56.3 ps against 60 ps, and hold at FF +12.2 ps: little margin in either.
+- `make eco` is not part of `make signoff`, and run 18 needed none. On run 15 its detailed route
+  took up the whole layout again. Its mirroring step flipped cells whose wires it kept, which
+  is the likely cause, so the stage now locks unchanged cells while it legalises and no longer
+  mirrors; this version has not been run.
+- The outline script counts fill and decap cells into the routed utilisation (96.9% at the final
+  stage); the placement check's 54.95% without them is the figure given.
+- Hand-off views (`make views`) were built on run 18's layout but are not compared with anything.
 - Mutant 8 (redundant writes to bank 7 that beat 7 always overwrites under the 512-byte length
   contract) survives. It is not visible at the ports within the contracts.
