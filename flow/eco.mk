@@ -64,17 +64,27 @@ $(ECO_DIR)/cones.tcl: $(ECO_DIR)/register_names.txt $(ECO_DIR)/rsch_attr_patch.v
 	  | tee $(ECO_DIR)/cones.txt
 	mv $@.tmp $@
 
-$(STAMPS)/5_2_2_functional: flow-stamps
+$(STAMPS)/5_2_2_functional_placed: flow-stamps
 	flow/stamp.sh $@ $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/rsch/corners.tcl flow/rsch/functional_eco.tcl
 
-$(STAMPS)/5_2_route: flow-stamps
+$(STAMPS)/5_2_route_placed: flow-stamps
 	flow/stamp.sh $@ $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/rsch/corners.tcl flow/rsch/extract.tcl \
 	  flow/rsch/eco.tcl
 
-# Functional ECO, then its detailed route. Every 1.0 instance is checked against the base.
-$(FLOW_BUILD)/5_2_2_functional.odb: $(BASE_BUILD)/5_2_route_fast.spef $(ECO_DIR)/cones.tcl \
-	  $(STAMPS)/5_2_2_functional
-	$(call run_stage,5_2_2_functional,functional_eco.tcl)
+# The detailed route of either ECO stage
+$(STAMPS)/eco_route: flow-stamps
+	flow/stamp.sh $@ $(FLOW_LIBRARY) flow/rsch/corners.tcl flow/rsch/eco_route.tcl flow/eco_route.sh
+
+# Functional ECO, placed and globally routed. Every 1.0 instance is checked against the base.
+$(FLOW_BUILD)/5_2_2_functional_placed.odb: $(BASE_BUILD)/5_2_route_fast.spef $(ECO_DIR)/cones.tcl \
+	  $(STAMPS)/5_2_2_functional_placed
+	$(call run_stage,5_2_2_functional_placed,functional_eco.tcl)
+	python3 scripts/check_frozen_cells.py $(BASE_BUILD)/5_2_route.def $(FLOW_BUILD)/5_2_2_functional_placed.def \
+	  || { rm -f $@; exit 1; }
+
+# Its detailed route, in fresh sessions (flow/eco_route.sh), checked against the base again
+$(FLOW_BUILD)/5_2_2_functional.odb: $(FLOW_BUILD)/5_2_2_functional_placed.odb $(STAMPS)/eco_route
+	flow/eco_route.sh $(FLOW_BUILD) 5_2_2_functional $(THREADS)
 	python3 scripts/check_frozen_cells.py $(BASE_BUILD)/5_2_route.def $(FLOW_BUILD)/5_2_2_functional.def \
 	  || { rm -f $@; exit 1; }
 
@@ -82,7 +92,12 @@ $(FLOW_BUILD)/5_2_2_functional.odb: $(BASE_BUILD)/5_2_route_fast.spef $(ECO_DIR)
 $(FLOW_BUILD)/5_2_2_functional_fast.spef: $(FLOW_BUILD)/5_2_2_functional.odb
 	$(call extract_corners,5_2_2_functional)
 
-$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_2_functional_fast.spef $(STAMPS)/5_2_route
-	$(call run_stage,5_2_route,eco.tcl)
+$(FLOW_BUILD)/5_2_route_placed.odb: $(FLOW_BUILD)/5_2_2_functional_fast.spef $(STAMPS)/5_2_route_placed
+	$(call run_stage,5_2_route_placed,eco.tcl)
+	python3 scripts/check_frozen_cells.py $(BASE_BUILD)/5_2_route.def $(FLOW_BUILD)/5_2_route_placed.def \
+	  || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route_placed.odb $(STAMPS)/eco_route
+	flow/eco_route.sh $(FLOW_BUILD) 5_2_route $(THREADS)
 	python3 scripts/check_frozen_cells.py $(BASE_BUILD)/5_2_route.def $(FLOW_BUILD)/5_2_route.def \
 	  || { rm -f $@; exit 1; }

@@ -1,9 +1,7 @@
-# RSCH timing ECO on the routed database, from 5_2_1_droute.odb or the stage in RSCH_ECO_FROM
-# Setup, hold and electrical repair on the detailed route's own extraction, which sign-off reads
-# alike, then an incremental global route and a detailed route of the result. The detailed router
-# of this OpenROAD walks the whole block again whether it runs in the routing session or in a new
-# one (on a small block of the kit, the second route took 68 to 73 s against 88 s for the first),
-# so the ECO is a stage of its own and the routed database before it is kept.
+# RSCH timing ECO on the routed database, from the stage in RSCH_ECO_FROM, to 5_2_route_placed.odb
+# Setup, hold and electrical repair on the routed stage's own extraction, which sign-off reads
+# alike, then an incremental global route. The detailed route of the result runs in sessions of
+# their own (eco_route.tcl, driven by flow/eco_route.sh), as for the functional ECO.
 
 source flow/rsch/setup.tcl
 source flow/lib/stage.tcl
@@ -11,7 +9,7 @@ source flow/lib/reports.tcl
 source flow/rsch/corners.tcl
 source flow/lib/eco.tcl
 
-set from [expr {[info exists ::env(RSCH_ECO_FROM)] ? $::env(RSCH_ECO_FROM) : "5_2_1_droute"}]
+set from $::env(RSCH_ECO_FROM)
 read_corners {slow fast}
 read_db $build_dir/$from.odb
 set_estimates
@@ -164,40 +162,17 @@ dict for {name nets} $nets_before {
 }
 puts "ECO cells: $added added, $changed resized or moved, $removed removed; nets on them: [dict size $touched]"
 
-# Detailed route of the result
-# The router walks the whole block, so it runs only when the repair changed a cell.
-if {$added == 0 && $changed == 0 && $removed == 0} {
-  puts "ECO: no cell changed, so the detailed route stands"
-  set violations 0
-} else {
-  detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt \
-    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
-  set violations [detailed_route_num_drvs]
+# The detailed route runs in sessions of its own (eco_route.tcl), which this stage hands the wires
+# before the repair, the nets that it touched and its figures
+file mkdir $build_dir/eco
+set channel [open $build_dir/eco/5_2_route_wires_before.txt w]
+dict for {name wire} $wires_before {
+  puts $channel [list $name $wire]
 }
-puts "Detailed route violations after the ECO: $violations"
-
-# Nets whose wires changed, against the nets that the repair touched
-set rerouted 0
-set rerouted_untouched {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  set before [expr {[dict exists $wires_before $name] ? [dict get $wires_before $name] : ""}]
-  if {$before eq [wire_signature $net]} continue
-  incr rerouted
-  if {![dict exists $touched $name]} {
-    lappend rerouted_untouched $name
-  }
-}
-puts "ECO nets rerouted: $rerouted, of which [llength $rerouted_untouched] on no touched cell"
-foreach name [lrange $rerouted_untouched 0 19] {
-  puts "  rerouted without a touched cell: $name"
-}
-set eco_figures [dict create eco_cells_added $added eco_cells_changed $changed eco_cells_removed $removed \
-  eco_nets_touched [dict size $touched] eco_nets_rerouted $rerouted \
-  eco_nets_rerouted_untouched [llength $rerouted_untouched] router_violations $violations]
-
-write_figures 5_2_route [dict merge [area_figures] $eco_figures]
-save_stage 5_2_route
-if {$violations > 0} {
-  error "$violations violations left by the detailed router after the ECO"
-}
+close $channel
+set channel [open $build_dir/eco/5_2_route_touched.txt w]
+puts $channel [join [dict keys $touched] "\n"]
+close $channel
+write_figures 5_2_route_placed [dict create eco_cells_added $added eco_cells_changed $changed \
+  eco_cells_removed $removed eco_nets_touched [dict size $touched]]
+save_stage 5_2_route_placed

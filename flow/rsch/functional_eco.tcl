@@ -1,4 +1,4 @@
-# RSCH release 1.1 functional ECO on the routed 1.0 layout, to 5_2_2_functional.odb
+# RSCH release 1.1 functional ECO on the routed 1.0 layout, to 5_2_2_functional_placed.odb
 # Every 1.0 instance keeps its master, place and orientation. New cells are placed in free sites
 # next to their loads, and only they and the nets that they touch are routed again.
 
@@ -236,41 +236,38 @@ if {[llength $changed] > 0} {
   error "[llength $changed] instances of the 1.0 layout changed"
 }
 
-# Route the changed nets, globally and then in detail
-# The database before the detailed route is kept for a look at the placed ECO.
-eco_destroy_wires [lmap name [dict keys $eco_new_cells] {$block findInst $name}]
+# Route the changed nets globally. The detailed route runs in sessions of its own (eco_route.tcl),
+# which this stage hands the base's wires, the nets on new cells and its figures.
+set new_insts [lmap name [dict keys $eco_new_cells] {$block findInst $name}]
+eco_destroy_wires $new_insts
 global_route -end_incremental
-save_stage 5_2_2_functional_placed
-detailed_route -output_drc $build_dir/reports/5_2_2_functional_drc.rpt \
-  -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
-set violations [detailed_route_num_drvs]
-puts "Detailed route violations after the functional ECO: $violations"
-
-# Figures
+set channel [open $eco_dir/5_2_2_functional_wires_before.txt w]
+dict for {name wire} $wires_before {
+  puts $channel [list $name $wire]
+}
+close $channel
+set touched {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set channel [open $eco_dir/5_2_2_functional_touched.txt w]
+puts $channel [join [dict keys $touched] "\n"]
+close $channel
 set kinds {}
 dict for {name kind} $eco_new_cells {
   dict incr kinds $kind
 }
-set rerouted 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  set now [expr {$wire eq "NULL" ? "" : "[$wire length] [$wire count]"}]
-  set name [$net getName]
-  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $now} {
-    incr rerouted
-  }
-}
 puts "ECO cells added: [dict size $eco_new_cells] ([join [lmap {kind count} $kinds {list $kind $count}] {, }])"
 puts "ECO 1.0 instances changed: [llength $changed]"
-puts "ECO nets rerouted: $rerouted of [llength [$block getNets]]"
 set figures [dict create eco_cells_added [dict size $eco_new_cells] eco_base_cells_changed [llength $changed] \
-  eco_nets_rerouted $rerouted router_violations $violations]
+  eco_nets_touched [dict size $touched]]
 dict for {kind count} $kinds {
   dict set figures eco_cells_$kind $count
 }
-write_figures 5_2_2_functional [dict merge [area_figures] $figures]
-if {$violations > 0} {
-  save_stage 5_2_2_functional_failed
-  error "$violations violations left by the detailed router after the functional ECO"
-}
-save_stage 5_2_2_functional
+write_figures 5_2_2_functional_placed $figures
+save_stage 5_2_2_functional_placed

@@ -117,7 +117,7 @@ Nothing in this repository copies or wraps its checks. `rumur` (Debian package) 
 | `make cts`, `make grt` | clock tree and global routing to `4_cts.odb` and `5_1_grt.odb`, as in release 1.0 |
 | `make base` | the routed 1.0 layout that release 1.1 starts from: the files of the 1.0 release commit (59f21c5) in `build/base/src`, built there by that commit's own `make route` at 12 threads, and the SPEF of each corner |
 | `make register-names` | holds the 1.1 synthesis to every register name of the 1.0 synthesis plus the 52 new ones |
-| `make route` | the release 1.1 routed database `5_2_route.odb`: the functional ECO on the base (`5_2_2_functional.odb`: new registers and their cones from the 1.1 synthesis, the hand patches of `flow/eco`, scan insertion and a repair that changes no 1.0 cell, then its route), and the timing ECO on its extraction; each is checked against the base's instances |
+| `make route` | the release 1.1 routed database `5_2_route.odb`: the functional ECO on the base (`5_2_2_functional.odb`: new registers and their cones from the 1.1 synthesis, the hand patches of `flow/eco`, scan insertion and a repair that changes no 1.0 cell, then its detailed route), and the timing ECO on its extraction; each detailed route runs in fresh sessions (`flow/eco_route.sh`), which route the nets around a cell again when the router stops with DRT-1231 on it, and each stage is checked against the base's instances |
 | `make fill`, `make final` | fill, and the final database with its netlist, abstract and per-corner SPEF |
 | `make gds` | the GDS, streamed by KLayout with the kit's layer map |
 | `make views` | hand-off views in `build/rsch/views`: GDS, abstract, netlist, SPEF of each corner, an SDC for each mode and a Liberty view at SS and FF, then `make views-check` |
