@@ -76,7 +76,9 @@ is seen high. In run 30, ``scripts/check_bist_schedule.py`` held the RTL and the
 to the limits (3,848 cycles, at most 10 macros active, 21 flags), and ``make bist-netlist-sim``
 ran every group on the final netlist 22 times: all 21 flags clear on good macros, and each flag
 set alone when its macro had a stuck read bit, each run ending after 3,848 cycles with
-``mbist_done`` high. The testbench's BIST run sees the same on the RTL.
+``mbist_done`` high. The testbench's BIST run sees the same on the RTL. It applies the limit of 10
+active macros from the third rising edge of ``clk`` in the simulation, the first at which the
+enables come from the sequencer's reset state and not from its power-up state.
 
 Running it from the tester
 --------------------------

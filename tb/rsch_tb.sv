@@ -1546,9 +1546,12 @@ module rsch_tb;
       mbist_running = 1'b1;
       mbist_start_cycle = cycle;
     end
+
+    // Macro enables count from cycle 3 on. In test modes rst_n resets the BIST sequencer at the
+    // second rising edge of clk, so the enables at the first two edges follow its power-up state.
     active = 0;
     for (int i = 0; i <= 20; i++) begin
-      if (rsch_fault_pkg::active[i]) begin
+      if (cycle > 2 && rsch_fault_pkg::active[i]) begin
         active++;
         mbist_active_seen[i] = 1'b1;
       end
