@@ -117,6 +117,12 @@ DR-21 minor    stitching the 32 ``rsch_regs`` flops into the nearest  about four
                beyond 2% of 660                                       chains first                                 netlist
 ===== ======== ====================================================== ============================================ =========================
 
+Run 38, the first build of 1.1 from a clean checkout (347dd1a), gave these checks their first
+results on an ECO'd layout. ``frozen`` passed (701 cells added, none moved, removed or resized),
+the ECO stages' own count found 0 of 74,205 1.0 instances changed after each stage, ``make
+register-names`` kept every 1.0 register name, ``equiv`` and ``rtl`` passed, and the 16 chains
+hold 663 and 664 flops, with the shift simulation passing on the final netlist.
+
 Held on review: Attr[1] is DW0 bit 13 and Attr[0] bit 12; an entry with Relaxed Ordering clear
 cannot pass earlier posted writes; sampling at the grant gives both writes of a split chunk one
 value; the bits are 0 after a core reset (bench ``core_reset``: the first grant after a reset

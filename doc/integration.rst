@@ -20,7 +20,9 @@ parent takes the new GDS, netlist, SPEF and timing views, since new cells sit in
 free sites. Its firmware keeps ``CTRL.RELAXED_ENABLE`` and ``CTRL.NO_SNOOP_ENABLE`` equal to the
 function's Device Control enables and follows the sequence in the *RSCH interface* (Queue
 attributes) when it clears one. The figures below are those of release 1.0 until a 1.1 layout
-is signed off.
+is signed off. Run 38 built the first 1.1 layout, which is not signed off. Its timing, skew and
+IR figures are in the run record of release 1.1. Its port register skew is 54.3 ps, within the
+limit, and its IR drop is that of 1.0.
 
 Figures
 -------

@@ -55,6 +55,12 @@ run commit    stage reached    WNS (ps)   TNS (ns)  hold      overflow DRC      
 35  see text  1.1 ECO trials   n/a        n/a       n/a       n/a      see text        n/a     release_1_1.rst
               on run 30
 36  6e78b47   1.1 RTL checks   n/a        n/a       n/a       n/a      n/a             n/a     release_1_1.rst
+37  see text  1.1 ECO route,   n/a        n/a       n/a       n/a      n/a             n/a     release_1_1.rst
+              stopped
+38  347dd1a   1.1 GDS,         0 (+17.3)  0         +9.6      0        0 (0 router)    9,833   release_1_1.rst
+              sign-off
+39  62cb051   1.1 release      0 (+17.3)  0         +9.6      0        0 (0 router)    9,833   release_1_1.rst
+              sign-off, run 38
 === ========= ================ ========== ========= ========= ======== =============== ======= ============
 
 Run 1 synthesised ``NUM_SQ`` = 16, 24 and 32 and set ``NUM_SQ`` to 16 (slack without wires; the
@@ -111,8 +117,13 @@ corners. Run 31 is ``signoff run --release`` on run 30's build. Run 32 is ``make
 on run 30's build with the corrected view check, and run 33 three more draws of the DRC deck's
 windows on run 30's layout (``signoff run --only drc --seed`` 1, 2 and 3).
 
-Runs 34 to 36 are release 1.1 (release_1_1.rst). Run 34 rebuilt the 1.0 base from its release
+Runs 34 to 39 are release 1.1 (release_1_1.rst). Run 34 rebuilt the 1.0 base from its release
 commit and was stopped at its detailed route; its saved stages equal run 30's byte for byte. Run
 35 is the ECO stages on run 30's routed layout, in several attempts, each stopped by a fault that
 the next commit fixed. Run 36 is ``signoff run --only lock,design,bench,coverage,mutants`` on the
-1.1 RTL and bench.
+1.1 RTL and bench. Run 37 tried the ECO's route sessions on run 35's last placed database and was
+stopped by the machine's memory when run 38's base reached its own detailed route. Run 38 is
+``make signoff`` of 1.1 in one invocation from a clean clone of 347dd1a in an empty build folder;
+its timing is sign-off's, setup at SS in ``func``, ``capture`` and ``bist``, and hold the worst
+over all modes and corners. Run 39 is ``signoff run --release`` on run 38's build with the
+corrected bench of 95d17de.

@@ -56,11 +56,12 @@ The ECO
    the nearest flop of its chain.
 5. The repair sizes new cells with every 1.0 instance dont_touch, then buffers and repairs hold
    with no move that resizes, swaps or removes a cell. The stage fails if any 1.0 instance
-   changed, then routes the changed nets globally and in detail. ``scripts/check_frozen_cells.py``
+   changed, then routes the changed nets globally and saves ``5_2_2_functional_placed.odb``.
+   ``flow/eco_route.sh`` routes it in detail in fresh sessions (below). ``scripts/check_frozen_cells.py``
    compares the stage's DEF with the base's after it, and fails on each case of
    ``tests/cases/eco_frozen``.
 6. ``5_2_route.odb`` is the timing ECO of 1.0 (``flow/rsch/eco.tcl``) on the functional ECO's own
-   extraction, with the same frozen repair.
+   extraction, with the same frozen repair, routed in detail the same way.
 
 Trials
 ------
@@ -111,9 +112,18 @@ The eighth attempt legalised every new cell with a free site on each side. It pl
 repaired as the seventh (664 cells), and stopped with DRT-1231 on the same SI pin, again in the
 second iteration of its detailed route, so crowding by new cells is not the cause. The pin's own
 nets are 1.0 nets that the ECO did not touch. Of six detailed routes of this ECO, four stopped on
-this pin or its neighbour and two routed clean. The remedy of the flow notes, to destroy the
-stopped cell's wires and route again in a session of its own from the saved database, is the
-next step and has not been tried. The padding stays in the flow.
+this pin or its neighbour and two routed clean. The padding stays in the flow.
+
+Since 347dd1a both ECO stages end after their global route, and ``flow/eco_route.sh`` runs the
+detailed route in fresh sessions from the saved database. When a session stops with DRT-1231, the
+script lists the pin's cell, and the next session destroys the wires of every net on that cell
+and on the cells within 3 um of it and one row above and below (clock nets and nets of more than
+32 pins keep theirs) before it routes. A repeated pin, any other error or a fifth stop fails the
+stage. Run 37 tried it on the eighth attempt's placed database, with the route script as it stood just
+before 347dd1a (the same route and retry, with the figures written differently). Its first session stopped on the
+same SI pin, as expected. Its second was killed by the kernel's out-of-memory handler when the
+base of run 38 reached its own detailed route, since two routes of this block need about 70 GB
+together. Run 38 is then the first full test of the route sessions.
 
 The ECO's wall time, taken from the fourth attempt, whose functional stage ran to a clean route
 (stamp at 19:51:17, database at 20:27:37): 36 minutes for the functional stage, of which the
@@ -123,6 +133,140 @@ its end.
 
 Continuous integration on 08c198b (``.ci/run`` in a clean clone, empty home, ``THREADS=4``)
 ended "ci: 5 passed, 0 failed" in about 16 minutes.
+
+Release run (run 38)
+--------------------
+
+Run 38 is ``make signoff THREADS=12`` in one invocation, from a clean clone of 347dd1a in an
+empty build folder, with an empty home and the locked limits beside the clone. It took 3 h 20 min
+(23:37:36 to 02:58:17) and ended with exit 2, because the sign-off command failed one item of
+``gatesim``. Every other stage and script passed.
+
+The base took 1 h 28 min to its routed database, whose DEF is byte for byte run 30's
+(``5_2_route.def``, MD5 6e8198a7...). The functional ECO's first route session stopped after
+19 minutes with DRT-1231 on ``u_ingress.tag_group[5].slot_bits[2][4]_reg/SI``, as in the trials.
+The second routed the 38 nets of the 16 cells around that flop again with the ECO's, and ended
+clean after five iterations (23 min of detailed route). The timing ECO routed clean in its first
+session.
+
+====================================== ============================================
+figure                                 run 38
+====================================== ============================================
+cells added, functional ECO            664: 52 registers, 405 cone, 72 patch,
+                                       36 isolation, 99 repair
+cells added, timing ECO                37: 3 scan-input buffers, 11 slew buffers,
+                                       23 hold buffers
+1.0 instances changed                  0 of 74,205 (``frozen_cells`` after each
+                                       stage, and sign-off's ``frozen``: 0 moved,
+                                       0 removed, 0 resized, 701 added)
+nets rerouted                          1,311 of 70,894 against the base
+                                       (sign-off's ``nets_rerouted``); the
+                                       functional route changed 1,181, 316 of them
+                                       on no touched cell, and the timing route 105
+scan chains                            16 of 663 and 664 flops (0.15%), 2 to 4 new
+                                       flops each
+functional ECO, wall time              48 min: 4.6 placing and repairing, 19 in the
+                                       stopped route session, 24 in the clean one
+base global and detailed route         49 min in the same run (11 and 38)
+timing ECO, wall time                  31 min: 1.5 extraction, 5 repair, 24 route
+====================================== ============================================
+
+Sign-off's verdict, word for word::
+
+    SIGNOFF FAIL rsch (not signed off): 28 passed; failed: gatesim; not applicable: antenna, rebuilt, levels, faults, record
+
+The own scripts of ``make signoff`` all passed on the final stage: ``scan_shift_sim`` (16 of 16
+chains), ``x_reset_sim``, BIST schedule, SLVT share (0%), hold buffers (7,989, 5.92% of cell
+area), outline, floorplan and scan chains, the four SDC read-backs and the two Liberty view
+comparisons (18 of 18 arcs each), and ``bist_netlist_sim`` (22 of 22 runs, 3,848 cycles each).
+
+Timing against release 1.0 (sign-off, run 30 and run 38, ps):
+
+======= ====== ================= ================= =================
+mode    check  SS                TT                FF
+======= ====== ================= ================= =================
+func    setup  +24.2 / +17.3     +192.5 / +190.7   +262.3 / +261.4
+func    hold   +23.1 / +26.2     +15.7 / +16.0     +7.2 / +9.6
+shift   setup  +2615.6 / +2613.7 +2733.3 / +2733.6 +2796.8 / +2795.8
+shift   hold   +23.1 / +26.2     +16.1 / +16.9     +7.2 / +9.6
+capture setup  +32.1 / +17.3     +229.3 / +227.1   +301.0 / +301.1
+capture hold   +23.1 / +26.2     +16.1 / +16.9     +7.2 / +9.6
+bist    setup  +32.1 / +17.3     +235.6 / +237.1   +301.0 / +301.1
+bist    hold   +23.1 / +26.2     +16.1 / +16.9     +7.2 / +9.6
+======= ====== ================= ================= =================
+
+Hold is better or equal everywhere. The worst hold at FF moved from ``scan_in[14]`` to a chain
+hop, ``u_ingress.fifo_entry[2].stored[116]_reg`` to ``cfg_rdata_valid_reg/SI`` (+9.6 ps). The
+setup figures that are worse than 1.0's:
+
+- ``func``, ``capture`` and ``bist`` at SS: ``u_tlp_builder.u_sender.kind[0]_reg`` to
+  ``stg_wr_data[115]_reg`` (+17.3 ps, against +32.1 ps on the same path in 1.0). The ECO put
+  an isolation buffer (``BUFx4_ASAP7_75t_L``) on the flop's output net ``_07006_`` for two new
+  loads, which took the net from 2.3 to 3.0 fF. The flop's output is 5.2 ps slower and the
+  sharper slew is lost down the 22 stages behind it, so the path arrives 15.8 ps later. The
+  isolation buffer's size was chosen for fanout, and a smaller one would have cost less here.
+- ``func`` at TT and FF (-1.8 and -0.9 ps): ``cmd_valid`` to ``u_cmd_port.u_port_gate.u_cell``,
+  the same path as 1.0. ``shift`` at SS and FF (-1.9 and -1.0 ps): ``apb_prdata[3]_reg`` to
+  ``apb_prdata[3]`` and ``u_completion.forward_word[13]_reg`` to ``scan_out[9]``, the same paths.
+  These are port paths, whose budgets the constraints take from the register nearest the mean
+  clock arrival. With the 52 new flops on ``clk`` leaves, the mean arrival rose by 0.5 to 0.8 ps
+  per corner (366.2 to 367.0 ps at SS).
+- ``capture`` at TT (-2.2 ps): ``u_tlp_builder.u_context_low.u_macro`` to
+  ``u_tlp_builder.g_page[5].u_page.u_macro``, the same path as 1.0. Its cause was not examined.
+
+Port register clock skew is 54.3 ps (1.0: 54.7 ps; limit 55.6 ps), clock slew 31.2 ps, static IR
+drop 1.90% on VDD as in 1.0 (the drop analysis takes the macros' fixed power, which the ECO does
+not change), and power at SS 145.1 mW (1.0: 145.4 mW). The block has 50,373 logic cells and
+10,618 registers, and routed utilisation is 54.45%.
+
+Scan input hold at FF, per port, from a flow session on run 38's final database at FF with
+sign-off's Liberty copies, which reads sign-off's worst hold (+9.60 ps) exactly:
+
+=========== ========== ==========
+port        1.0        1.1
+=========== ========== ==========
+scan_in[14] 7.17       18.16
+scan_in[13] 7.60       19.05
+scan_in[8]  12.01      22.69
+others      19 or more 16.96 or more (``scan_in[10]``)
+=========== ========== ==========
+
+Each of the three port buffers added 10.7 to 11.5 ps. ``scan_in[9]``, whose first flop is on
+``pclk`` (``apb_req_wdata[18]_reg``), has no hold path to ``clk`` in that session and keeps its
+1.0 margin. Its setup slack in ``func`` at SS is 61.2 ps (1.0: 64.1 ps).
+
+The failed item is the gate simulation of the synthesis netlist, test ``mbist``, random initial
+state 3 (the final netlist passed all four starting states)::
+
+    [1112] cycle 1: mbist: 11 macros active in one cycle
+    BENCH FAIL mbist: 11 macros active in one cycle
+
+The testbench counted the macros' enables from the first clock edge. In test mode ``rst_n``
+reaches the BIST sequencer through the second stage of ``u_rst_sync`` only, so the sequencer's
+broadcast registers (``bist_en``, ``bist_we``, ``bist_re``, ``bist_addr``) hold their reset value
+from the second rising edge of ``clk``, and the enables seen at the first two edges follow the
+power-up state. With random state 3 of the synthesis netlist, 11 macros were enabled at the first
+edge, none at the second and third. With all flops at 1, 8 were enabled at the first edge and 10
+at the second. Release 1.0's netlists happened to pass the same starting states. From 95d17de the
+bench applies the limit, the peak and the per-macro seen flags from the third edge, and it still
+fails on two mutated sequencers (a group of 11 macros, and a reset state that enables all 21 from
+cycle 3). The design itself is unchanged, so at power-up with ``mbist_mode`` high up to 21 macros
+can be enabled at the first two clock edges. That is listed as a weakness.
+
+Release sign-off on run 38 (run 39)
+-----------------------------------
+
+Run 39 is ``signoff run signoff/rsch.toml --release`` in run 38's clone after it was brought to
+62cb051, which holds the corrected bench and run 38's recorded figures, on run 38's build (17
+minutes at 12 threads)::
+
+    SIGNOFF PASS rsch: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``frozen``, ``equiv``, ``rtl`` and ``gatesim`` (24 of 24) passed, ``record`` held run 38's 17
+figures, and mutants stayed at 29 of 30 and 20 of 20 in control with mutant 8 surviving. The
+layout is run 38's, built from 347dd1a, so this is not the release run of one commit that 1.1
+needs. Since the flow from the base to GDS repeated run 30's base byte for byte, a release run
+of 62cb051 or later is expected to give run 38's layout again.
 
 Findings on release 1.0
 -----------------------
