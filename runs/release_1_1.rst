@@ -268,6 +268,9 @@ layout is run 38's, built from 347dd1a, so this is not the release run of one co
 needs. Since the flow from the base to GDS repeated run 30's base byte for byte, a release run
 of 62cb051 or later is expected to give run 38's layout again.
 
+Continuous integration on 4efe29c (``.ci/run`` in a clean clone, empty home, ``THREADS=4``)
+ended "ci: 5 passed, 0 failed" in 14.5 minutes.
+
 Findings on release 1.0
 -----------------------
 
