@@ -121,7 +121,9 @@ Run 38, the first build of 1.1 from a clean checkout (347dd1a), gave these check
 results on an ECO'd layout. ``frozen`` passed (701 cells added, none moved, removed or resized),
 the ECO stages' own count found 0 of 74,205 1.0 instances changed after each stage, ``make
 register-names`` kept every 1.0 register name, ``equiv`` and ``rtl`` passed, and the 16 chains
-hold 663 and 664 flops, with the shift simulation passing on the final netlist.
+hold 663 and 664 flops, with the shift simulation passing on the final netlist. The release
+build, runs 40 and 41 from a clean checkout of 2b1fbb3, repeated run 38's layout byte for byte
+and passed both sign-off runs, ``frozen`` included.
 
 Held on review: Attr[1] is DW0 bit 13 and Attr[0] bit 12; an entry with Relaxed Ordering clear
 cannot pass earlier posted writes; sampling at the grant gives both writes of a split chunk one

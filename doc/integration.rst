@@ -19,10 +19,12 @@ so a parent that integrated the 1.0 abstract keeps its floorplan and routing to 
 parent takes the new GDS, netlist, SPEF and timing views, since new cells sit in the block's
 free sites. Its firmware keeps ``CTRL.RELAXED_ENABLE`` and ``CTRL.NO_SNOOP_ENABLE`` equal to the
 function's Device Control enables and follows the sequence in the *RSCH interface* (Queue
-attributes) when it clears one. The figures below are those of release 1.0 until a 1.1 layout
-is signed off. Run 38 built the first 1.1 layout, which is not signed off. Its timing, skew and
-IR figures are in the run record of release 1.1. Its port register skew is 54.3 ps, within the
-limit, and its IR drop is that of 1.0.
+attributes) when it clears one. The figures below are those of release 1.0. Release 1.1 is
+signed off by runs 40 and 41; its timing, skew, power and IR figures are in the run record of
+release 1.1 and in the targets table of the README. Its port register skew is 54.3 ps, within
+the limit, its IR drop is that of 1.0, and its chains hold 663 and 664 flops. The insertion
+delays and input hold requirement of the 1.1 timing views have not been transcribed into this
+table.
 
 Figures
 -------

@@ -61,6 +61,12 @@ run commit    stage reached    WNS (ps)   TNS (ns)  hold      overflow DRC      
               sign-off
 39  62cb051   1.1 release      0 (+17.3)  0         +9.6      0        0 (0 router)    9,833   release_1_1.rst
               sign-off, run 38
+40  2b1fbb3   1.1 GDS,         0 (+17.3)  0         +9.6      0        0 (0 router)    9,833   release_1_1.rst
+              sign-off
+41  2b1fbb3   1.1 release      0 (+17.3)  0         +9.6      0        0 (0 router)    9,833   release_1_1.rst
+              sign-off, run 40
+42  59f21c5   1.0 timing, run  0 (+24.2)  0         +7.2      n/a      n/a             n/a     release_1_1.rst
+              38's base
 === ========= ================ ========== ========= ========= ======== =============== ======= ============
 
 Run 1 synthesised ``NUM_SQ`` = 16, 24 and 32 and set ``NUM_SQ`` to 16 (slack without wires; the
@@ -126,4 +132,7 @@ stopped by the machine's memory when run 38's base reached its own detailed rout
 ``make signoff`` of 1.1 in one invocation from a clean clone of 347dd1a in an empty build folder;
 its timing is sign-off's, setup at SS in ``func``, ``capture`` and ``bist``, and hold the worst
 over all modes and corners. Run 39 is ``signoff run --release`` on run 38's build with the
-corrected bench of 95d17de.
+corrected bench of 95d17de. Run 40 is ``make signoff`` of 1.1 in one invocation from a clean
+clone of 2b1fbb3 in an empty build folder, and run 41 ``signoff run --release`` on run 40's build
+in the same clone; their timing is reported as run 38's. Run 42 is ``signoff run --only timing``
+on the 1.0 layout, finished to GDS from run 38's rebuilt base by the base's own ``make gds``.

@@ -212,7 +212,7 @@ setup figures that are worse than 1.0's:
   clock arrival. With the 52 new flops on ``clk`` leaves, the mean arrival rose by 0.5 to 0.8 ps
   per corner (366.2 to 367.0 ps at SS).
 - ``capture`` at TT (-2.2 ps): ``u_tlp_builder.u_context_low.u_macro`` to
-  ``u_tlp_builder.g_page[5].u_page.u_macro``, the same path as 1.0. Its cause was not examined.
+  ``u_tlp_builder.g_page[5].u_page.u_macro``, the same path as 1.0. Run 42 gives its cause.
 
 Port register clock skew is 54.3 ps (1.0: 54.7 ps; limit 55.6 ps), clock slew 31.2 ps, static IR
 drop 1.90% on VDD as in 1.0 (the drop analysis takes the macros' fixed power, which the ECO does
@@ -270,6 +270,82 @@ of 62cb051 or later is expected to give run 38's layout again.
 
 Continuous integration on 4efe29c (``.ci/run`` in a clean clone, empty home, ``THREADS=4``)
 ended "ci: 5 passed, 0 failed" in 14.5 minutes.
+
+Release run (run 40)
+--------------------
+
+Run 40 is ``make signoff THREADS=12`` in one invocation, from a clean clone of 2b1fbb3 in an
+empty build folder, with an empty home and the locked limits beside the clone. 2b1fbb3 holds the
+corrected bench of 95d17de and the same flow inputs as 347dd1a. It took 3 h 22 min (03:56:51 to
+07:19:18, ``/usr/bin/time``: 3:22:26, peak resident 37.1 GB) and exited 0::
+
+    SIGNOFF PASS rsch: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``record`` is N/A in this run because ``make signoff`` writes the figures; it wrote the 15
+figures of ``runs/signoff.csv`` unchanged. Every own script passed: ``register_names``,
+``frozen_cells`` after each of the four ECO databases (0 of 74,205 changed; 664 and then 701
+added), ``scan_shift_sim`` (16 of 16 chains), ``x_reset_sim``, BIST schedule, SLVT share (0%),
+hold buffers (7,989, 5.92%), outline, floorplan and scan chains (16 of 663 and 664 flops), the
+four SDC read-backs, both Liberty view comparisons (18 of 18 arcs each) and
+``bist_netlist_sim`` (22 of 22 runs, 3,848 cycles each). ``gatesim`` passed 24 of 24.
+
+The layout repeats run 38's: the base's ``5_2_route.def`` (MD5 6e8198a7...), the functional
+ECO's placed DEF (e5a40db7...), the routed 1.1 DEF (f8d83785...) and the final DEF (816d248a...)
+equal run 38's byte for byte, and every sign-off figure of the two runs is equal to the last
+digit, so the figures and tables of run 38 above are run 40's too. As in run 38, the functional
+ECO's first route session stopped with DRT-1231 on
+``u_ingress.tag_group[5].slot_bits[2][4]_reg/SI``, the second routed clean, and the timing ECO
+routed clean in its first session.
+
+Wall time by stage, from the logs' times (a 2-thread job, run 42's finishing of the 1.0 layout,
+ran beside it from 06:08 to 06:43):
+
+====================================== ============================================
+stage                                  run 40
+====================================== ============================================
+base, 1.0 flow to its routed database  1 h 36 min, of which global route 11 min and
+                                       detailed route 40 min
+functional ECO                         52 min: 5.8 synthesis of the patch, cones,
+                                       placement and repair, 21 in the stopped
+                                       route session, 25 in the clean one
+timing ECO                             28 min: 1.4 extraction, 5.3 repair, 21 route
+fill, final and GDS                    7 min
+sign-off, own scripts, views, BIST     20 min
+====================================== ============================================
+
+Release sign-off of run 40 (run 41)
+-----------------------------------
+
+Run 41 is ``signoff run signoff/rsch.toml --release -D build=build -D
+base=build/base/src/build/rsch -j 12 --out build/release/rsch`` in run 40's clone, still at
+2b1fbb3, on run 40's build (07:25:25 to 07:40:01)::
+
+    SIGNOFF PASS rsch: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``frozen`` passed (0 moved, 0 removed, 0 resized, 701 added, 1,311 nets rerouted), as did
+``equiv`` against the 1.1 synthesis, ``rtl`` against the 1.1 RTL, ``gatesim`` (24 of 24) and
+``record`` (17 of 17 figures). Mutants stayed at 29 of 30, and 20 of 20 in control, with mutant
+8 surviving. Coverage is 99.65% of lines and 99.60% of branches. Runs 40 and 41 are the release
+build of 1.1: one commit, one ``make signoff``, one thread count, an empty build folder and no
+restart.
+
+Capture at TT against 1.0 (run 42)
+----------------------------------
+
+Run 42 finished the 1.0 layout, run 38's rebuilt base, by the base's own ``make gds`` at 2
+threads, and ran ``signoff run --only timing`` on it with the 1.0 configuration. Its slack in
+every mode and corner equals run 30's (setup +24.172 ps, hold +7.17 ps), so its path reports
+stand for 1.0's. The ``capture`` setup path at TT, ``u_context_low`` to ``g_page[5]``, has the
+same cells in both releases, and each of its data nets and its clock nets below the point
+common to launch and capture keeps its 1.0 route (base and final DEF compared). The difference
+is the launch clock: ``clknet_3_0_0_clk_regs`` carries 13.47 fF in 1.1 against 11.31 fF in 1.0,
+and its driver and the next buffer reach ``clkbuf_5_2_0_clk_regs`` 2.9 ps later. On the capture
+side ``clknet_3_1_0_clk_regs`` rose from 11.45 to 11.91 fF, and the macro's clock arrives 0.8 ps
+later. With 0.2 ps more data delay and 0.1 ps more pessimism removed, the path loses 2.2 ps.
+Since these nets keep their routes and pins, the added capacitance can only be coupling to new
+ECO wires beside them, as sign-off's extraction counts it; the wires were not traced one by one.
+Above the common point, the functional route rerouted the clock root nets (``clk_regs`` among
+them), which clock reconvergence pessimism removal cancels on this path (19.5 and 19.6 ps).
 
 Findings on release 1.0
 -----------------------

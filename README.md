@@ -9,32 +9,31 @@ ASAP7 block at 900 MHz with 21 SRAM macros, scan and memory BIST.
 
 ![Routed block](runs/rsch_route_1_1.png)
 
-The picture shows the routed 1.1 block of run 38 without its supply grid: macro rows on the north
-and south edges and the data flow from west to east in the centre band.
+The picture shows the routed 1.1 block of run 38, whose layout run 40 repeats, without its
+supply grid: macro rows on the north and south edges and the data flow from west to east in the
+centre band.
 
 Release 1.1 adds PCIe Relaxed Ordering and No Snoop to each submission queue: two bits in each
 `SQ_CFG`, two enables in `CTRL`, and the attribute bits of every data write's header. It is built
 as an all-layer functional ECO on the routed layout of release 1.0, in which every 1.0 cell keeps
 its master, place and orientation and no port moves.
 
-**Status: release 1.1 is not signed off.** Run 38, `make signoff THREADS=12` in one invocation
-from a clean checkout of 347dd1a in an empty build folder, rebuilt the 1.0 base (its routed DEF
-equals run 30's byte for byte), added the ECO with 0 of 74,205 1.0 instances changed, and ended
-with
+**Status: release 1.1 is signed off.** Run 40, `make signoff THREADS=12` in one invocation from
+a clean checkout of 2b1fbb3 in an empty build folder, with an empty home, rebuilt the 1.0 base
+(its routed DEF equals run 30's byte for byte), added the ECO with 0 of 74,205 1.0 instances
+changed, passed every own script, the view checks and the BIST and scan simulations on the final
+netlist, and ended with
 
-    SIGNOFF FAIL rsch (not signed off): 28 passed; failed: gatesim; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rsch: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The failed item is one gate simulation of the synthesis netlist, in which the testbench counted
-the macros enabled by a random power-up state at the first clock edge, before the BIST sequencer
-takes its reset (runs/release_1_1.rst). The bench counts from the third edge since 95d17de. Every own script, the views and the BIST
-and scan simulations on the final netlist passed in run 38. Run 39, `signoff run --release` on
-run 38's build with the corrected bench (62cb051), gave
+Run 41, `signoff run signoff/rsch.toml --release` on run 40's build at the same commit, gave
 
     SIGNOFF PASS rsch: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-with `frozen` passed against the rebuilt 1.0 base. That build still comes from an earlier commit
-than its bench, so the release run of one commit, `make signoff` and then `signoff run
---release` on it, remains to be run. Release 1.0 is signed off (below).
+with `frozen` passed against the rebuilt 1.0 base (runs/release_1_1.rst). Run 40 took 3 h 22 min
+at 12 threads, 1 h 36 min of it in the base. Its layout equals run 38's byte for byte, from the
+base's routed DEF to the final DEF, and every sign-off figure is the same. Release 1.0 is signed
+off (below).
 
 ![Cells added by the ECO](runs/rsch_eco_1_1.png)
 
@@ -73,8 +72,8 @@ The 1.1 layout is built from the 1.0 layout by these stages of `make route`:
    rule, and puts one buffer behind `scan_in[8]`, `scan_in[13]` and `scan_in[14]`.
 5. Both ECO stages end after their global route, and `flow/eco_route.sh` routes them in detail
    in fresh sessions. When the router stops with DRT-1231 on a pin, the next session also routes
-   the nets of that cell and its neighbours again. In run 38 the functional ECO needed one such
-   retry, on a 1.0 flop whose own nets the ECO did not touch.
+   the nets of that cell and its neighbours again. In runs 38 and 40 the functional ECO needed
+   one such retry, on a 1.0 flop whose own nets the ECO did not touch.
 
 `scripts/check_frozen_cells.py` compares each stage's DEF with the base's. Sign-off's `frozen`
 check holds the final layout's placement, pins and outline to the base database.
@@ -100,34 +99,35 @@ runs/closure.rst gives the changes from run 18 to run 30.
 
 ## Targets and results
 
-The figures are release 1.1's from run 38 (347dd1a; the sign-off command's report and the own
-scripts of `make signoff`), with release 1.0's from run 30 in brackets where they differ. Macro
+The figures are release 1.1's from run 40 (2b1fbb3; the sign-off command's report and the own
+scripts of `make signoff`, with `record`, `frozen` and the mutants from run 41), with release
+1.0's from run 30 in brackets where they differ. Macro
 timing rests on typical-only views, so every path through a macro is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate | at most 146 cycles per 4 KB read | 145 (1.0: 145) | bench `workload`, run 38 |
-| last beat in to header out | at most 13 cycles | 12 (1.0: 12) | bench `latency`, run 38 |
-| setup, all modes at SS, TT and FF | slack at least 0 | +17.3 ps worst (`func`, `capture` and `bist` at SS, `u_sender.kind[0]_reg` to `stg_wr_data[115]_reg`) [+24.2 ps] | run 38 |
-| hold, all modes and corners | slack at least 0 | +9.6 ps worst (FF, a chain hop into `cfg_rdata_valid_reg`) [+7.2 ps on `scan_in[14]`] | run 38 |
-| scan input hold at FF | at least 10 ps, as the review of 1.0 asked | 16.96 ps worst (`scan_in[10]`); `scan_in[14]`, `[13]`, `[8]` at 18.16, 19.05, 22.69 ps behind one buffer each [7.17, 7.60, 12.01] | run 38, flow session with sign-off's Liberty copies |
-| gate simulation | every bench run on both netlists from four starting states | 23 of 24 (synthesis netlist, `mbist`, random state 3, failed on the bench's power-up count); 24 of 24 with the bench of 95d17de on the same netlists | runs 38 and 39 |
-| size | about 50,000 cells | 50,373 logic cells at `NUM_SQ` = 16, the nearest legal value (55,987 with buffers and ties) [50,137] | run 38 |
-| ECO | every 1.0 instance at its master, place and orientation | 0 of 74,205 changed, 701 added (664 functional, 37 timing), 1,311 nets rerouted | run 38, `frozen` and `check_frozen_cells.py` |
-| outline at RTL freeze | about 1.6:1 at 50% starting utilisation | die 301.86 x 189.00 um, core 295.38 x 182.52 um (53,913 um2, 1.618:1), 50.0% at start, 54.45% routed (fill and decap left out) [54.31%] | run 38 |
-| macros | 21 | 21 | run 38 |
-| static IR drop | at most 3% per rail at SS | 1.90% VDD (12.0 mV), as in 1.0 | run 38 |
-| power at SS | not limited | 145.1 mW, 123.9 mW of it in the macros [145.4 mW] | run 38 |
-| DRC, LVS | no class beyond a stock block's | DRC 0 on the 118 of 589 windows that the command drew; LVS clean, 0 router markers | run 38 |
-| RTL against netlist | every register paired | `equiv` (final netlist against the 1.1 synthesis) and `rtl` (against the 1.1 RTL) pass | run 38 |
-| BIST | every macro in at most 6,000 cycles, at most 10 active, a fail flag per macro | 3,848 cycles, 10 active at most, each of the 21 flags seen alone on an injected fault, on the final netlist (22 runs) | run 38, `make own-checks`, `make bist-netlist-sim` |
-| scan | 16 chains within 2%, port registers included | 16 chains of 663 and 664 flops (0.15%), all 10,618 flops; shift simulation passes all 16 on the final netlist [660 and 661] | run 38, `make own-checks`, `make scan-shift-sim` |
-| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | run 38, `make own-checks` |
-| hold buffers | under 10% of cell area | 5.92% (7,989 buffers) [5.88%, 7,867] | run 38, `make own-checks` |
-| clock slew | at most 60 ps | 31.2 ps | run 38 |
-| port register clock skew | at most 55.6 ps | 54.3 ps (`clk` at SS) [54.7 ps] | run 38 |
-| coverage | 90% of lines and branches | 99.65% and 99.60% [99.64% and 99.58%] | run 38 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | run 38 |
+| sustained rate | at most 146 cycles per 4 KB read | 145 (1.0: 145) | bench `workload`, run 40 |
+| last beat in to header out | at most 13 cycles | 12 (1.0: 12) | bench `latency`, run 40 |
+| setup, all modes at SS, TT and FF | slack at least 0 | +17.3 ps worst (`func`, `capture` and `bist` at SS, `u_sender.kind[0]_reg` to `stg_wr_data[115]_reg`) [+24.2 ps] | run 40 |
+| hold, all modes and corners | slack at least 0 | +9.6 ps worst (FF, a chain hop into `cfg_rdata_valid_reg`) [+7.2 ps on `scan_in[14]`] | run 40 |
+| scan input hold at FF | at least 10 ps, as the review of 1.0 asked | 16.96 ps worst (`scan_in[10]`); `scan_in[14]`, `[13]`, `[8]` at 18.16, 19.05, 22.69 ps behind one buffer each [7.17, 7.60, 12.01] | run 38 (final DEF equal to run 40's), flow session with sign-off's Liberty copies |
+| gate simulation | every bench run on both netlists from four starting states | 24 of 24 (run 38, with the bench before 95d17de: 23 of 24, failed on the bench's power-up count) | runs 40 and 41 |
+| size | about 50,000 cells | 50,373 logic cells at `NUM_SQ` = 16, the nearest legal value (55,987 with buffers and ties) [50,137] | run 40 |
+| ECO | every 1.0 instance at its master, place and orientation | 0 of 74,205 changed, 701 added (664 functional, 37 timing), 1,311 nets rerouted | runs 40 and 41, `frozen` and `check_frozen_cells.py` |
+| outline at RTL freeze | about 1.6:1 at 50% starting utilisation | die 301.86 x 189.00 um, core 295.38 x 182.52 um (53,913 um2, 1.618:1), 50.0% at start, 54.45% routed (fill and decap left out) [54.31%] | run 40 |
+| macros | 21 | 21 | run 40 |
+| static IR drop | at most 3% per rail at SS | 1.90% VDD (12.0 mV), as in 1.0 | run 40 |
+| power at SS | not limited | 145.1 mW, 123.9 mW of it in the macros [145.4 mW] | run 40 |
+| DRC, LVS | no class beyond a stock block's | DRC 0 on the 118 of 589 windows that the command drew; LVS clean, 0 router markers | run 40 |
+| RTL against netlist | every register paired | `equiv` (final netlist against the 1.1 synthesis) and `rtl` (against the 1.1 RTL) pass | run 40 |
+| BIST | every macro in at most 6,000 cycles, at most 10 active, a fail flag per macro | 3,848 cycles, 10 active at most, each of the 21 flags seen alone on an injected fault, on the final netlist (22 runs) | run 40, `make own-checks`, `make bist-netlist-sim` |
+| scan | 16 chains within 2%, port registers included | 16 chains of 663 and 664 flops (0.15%), all 10,618 flops; shift simulation passes all 16 on the final netlist [660 and 661] | run 40, `make own-checks`, `make scan-shift-sim` |
+| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | run 40, `make own-checks` |
+| hold buffers | under 10% of cell area | 5.92% (7,989 buffers) [5.88%, 7,867] | run 40, `make own-checks` |
+| clock slew | at most 60 ps | 31.2 ps | run 40 |
+| port register clock skew | at most 55.6 ps | 54.3 ps (`clk` at SS) [54.7 ps] | run 40 |
+| coverage | 90% of lines and branches | 99.65% and 99.60% [99.64% and 99.58%] | run 40 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | run 41 |
 
 ## Using it
 
@@ -195,21 +195,19 @@ integration notes (`doc/integration.rst`) go with them.
 
 ## Open items
 
-- Release 1.1 is not signed off. Its release run, `make signoff` in one invocation from a clean
-  checkout of one commit that holds the corrected bench, and `signoff run --release` on that
-  build, has not been run. Run 38 came from 347dd1a, before the bench correction, and failed one
-  gate simulation item; run 39 passed on run 38's build with the corrected bench. The release
-  run takes about 3 h 40 min at 12 threads, of which the base takes 1 h 28.
 - At power-up with `mbist_mode` high, the macros' enables follow the BIST sequencer's power-up
   state at the first two clock edges, before `rst_n` reaches it through the reset synchroniser:
   up to 21 macros can be enabled there, against the limit of 10. The collars do not gate the
   enables with reset. The bench applies the limit from the third edge (95d17de).
 - The functional ECO's detailed route stops once with DRT-1231 on
   `u_ingress.tag_group[5].slot_bits[2][4]_reg/SI`, a 1.0 flop whose own nets it does not touch,
-  and routes clean in a second session that also routes the 38 nets around that flop. The cause
-  of the lost access point is not known.
+  and routes clean in a second session that also routes the 38 nets around that flop (runs 38
+  and 40). The sign-off command's notes on closing describe the same stop on untouched nets after
+  an ECO, with the same remedy; why this pin loses its access point is not known.
 - The ECO's isolation buffer on `u_tlp_builder.u_sender.kind[0]_reg`'s output costs 14.8 ps on
-  the worst setup path at SS (+17.3 ps, against +32.1 ps on the same path in 1.0). The isolation
+  the worst setup path at SS (+17.3 ps, against +32.1 ps on the same path in 1.0). The other
+  figures below 1.0's are port paths whose budget reference moved by under 1 ps, and a
+  macro-to-macro path at TT that lost 2.2 ps to coupling on an unchanged clock net (run 42). The isolation
   buffers are `BUFx4_ASAP7_75t_L` whatever their load.
 - The `clk` port register skew is 54.3 ps against its limit of 55.6 ps.
 - In shift, capture and BIST both the flow's timer and sign-off's take the two port clock gates
