@@ -329,6 +329,10 @@ base=build/base/src/build/rsch -j 12 --out build/release/rsch`` in run 40's clon
 build of 1.1: one commit, one ``make signoff``, one thread count, an empty build folder and no
 restart.
 
+Continuous integration on fff6afd, which holds the records of runs 40 to 42 and the same design
+and flow files as 2b1fbb3 (``.ci/run`` in a clean clone, empty home, ``THREADS=4``), ended
+"ci: 5 passed, 0 failed" in 10 minutes.
+
 Capture at TT against 1.0 (run 42)
 ----------------------------------
 
