@@ -19,12 +19,11 @@ so a parent that integrated the 1.0 abstract keeps its floorplan and routing to 
 parent takes the new GDS, netlist, SPEF and timing views, since new cells sit in the block's
 free sites. Its firmware keeps ``CTRL.RELAXED_ENABLE`` and ``CTRL.NO_SNOOP_ENABLE`` equal to the
 function's Device Control enables and follows the sequence in the *RSCH interface* (Queue
-attributes) when it clears one. The figures below are those of release 1.0. Release 1.1 is
-signed off by runs 40 and 41; its timing, skew, power and IR figures are in the run record of
-release 1.1 and in the targets table of the README. Its port register skew is 54.3 ps, within
-the limit, its IR drop is that of 1.0, and its chains hold 663 and 664 flops. The insertion
-delays and input hold requirement of the 1.1 timing views have not been transcribed into this
-table.
+attributes) when it clears one. The figures below are those of release 1.0, except the rows of
+the timing views, which give both releases. Release 1.1 is signed off by runs 40 and 41, and
+again by runs 43 and 44 on the same layout; its timing, skew, power and IR figures are in the run
+record of release 1.1 and in the targets table of the README. Its port register skew is 54.3 ps,
+within the limit, its IR drop is that of 1.0, and its chains hold 663 and 664 flops.
 
 Figures
 -------
@@ -50,10 +49,17 @@ worst hold slack (estimate)                     +7.2 ps at FF, from ``scan_in[14
                                                 flop of chain 14; +15.0 ps on functional pins,
                                                 into the write data of a context macro
 port register clock skew at SS                  54.7 ps, against the limit of 55.6 ps
-``clk`` insertion delay in the views            303 to 539 ps (slow), 185 to 309 ps (fast)
-``pclk`` insertion delay in the views           95 to 117 ps (slow), 61 to 74 ps (fast)
-input hold requirement in the fast view         up to 152 ps after the ``clk`` pin's edge
-                                                (``cmd_data``)
+``clk`` insertion delay in the views            1.1 (run 43): 304 to 540 ps (slow), 185 to
+                                                310 ps (fast); 1.0 (run 45): 303 to 539 ps
+                                                (slow), 185 to 309 ps (fast)
+``pclk`` insertion delay in the views           1.1: 96 to 118 ps (slow), 61 to 75 ps (fast);
+                                                1.0: 95 to 117 ps (slow), 61 to 74 ps (fast)
+input hold requirement in the fast view         1.1: up to 160.6 ps after the ``clk`` pin's edge
+                                                on functional inputs (``cmd_data[113]``), 162.4
+                                                ps on ``scan_in[10]``; 1.0: 160.5 ps
+                                                (``cmd_data[79]``) and 173.1 ps
+                                                (``scan_in[14]``). Earlier editions gave 152 ps,
+                                                one pin's figure, not the greatest
 scan chains                                     16, of 660 and 661 flops
 constraints in the views                        an SDC for each of the four modes
 =============================================== ==============================================

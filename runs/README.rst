@@ -67,6 +67,12 @@ run commit    stage reached    WNS (ps)   TNS (ns)  hold      overflow DRC      
               sign-off, run 40
 42  59f21c5   1.0 timing, run  0 (+24.2)  0         +7.2      n/a      n/a             n/a     release_1_1.rst
               38's base
+43  fff6afd   1.1 GDS,         0 (+17.3)  0         +9.6      0        0 (0 router)    9,833   release_1_1.rst
+              sign-off
+44  fff6afd   1.1 release      0 (+17.3)  0         +9.6      0        0 (0 router)    9,833   release_1_1.rst
+              sign-off, run 43
+45  59f21c5   1.0 views, run   n/a        n/a       n/a       n/a      n/a             n/a     release_1_1.rst
+              43's base
 === ========= ================ ========== ========= ========= ======== =============== ======= ============
 
 Run 1 synthesised ``NUM_SQ`` = 16, 24 and 32 and set ``NUM_SQ`` to 16 (slack without wires; the
@@ -135,4 +141,6 @@ over all modes and corners. Run 39 is ``signoff run --release`` on run 38's buil
 corrected bench of 95d17de. Run 40 is ``make signoff`` of 1.1 in one invocation from a clean
 clone of 2b1fbb3 in an empty build folder, and run 41 ``signoff run --release`` on run 40's build
 in the same clone; their timing is reported as run 38's. Run 42 is ``signoff run --only timing``
-on the 1.0 layout, finished to GDS from run 38's rebuilt base by the base's own ``make gds``.
+on the 1.0 layout, finished to GDS from run 38's rebuilt base by the base's own ``make gds``. Runs
+43 and 44 repeat runs 40 and 41 from a clean clone of fff6afd on a replaced machine, and run 45
+writes the 1.0 views on run 43's rebuilt base by the base's own ``make views``.

@@ -351,6 +351,96 @@ ECO wires beside them, as sign-off's extraction counts it; the wires were not tr
 Above the common point, the functional route rerouted the clock root nets (``clk_regs`` among
 them), which clock reconvergence pessimism removal cancels on this path (19.5 and 19.6 ps).
 
+Release run on a replaced machine (runs 43 and 44)
+--------------------------------------------------
+
+Run 43 is ``make signoff THREADS=12`` in one invocation, from a clean clone of fff6afd in an
+empty build folder, with an empty home and the locked limits beside the clone, on a machine that
+had replaced run 40's. fff6afd holds the records of runs 40 to 42 and the same design, flow and
+constraint files as 2b1fbb3. It took 2 h 40 min (10:43:30 to 13:23:27, ``/usr/bin/time``:
+2:39:56, peak resident 37.0 GB) and exited 0::
+
+    SIGNOFF PASS rsch: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+It left ``runs/signoff.csv`` unchanged, and every own script passed as in run 40:
+``register_names``, ``frozen_cells`` after each of the four ECO databases (0 of 74,205 changed;
+664 and then 701 added), ``scan_shift_sim`` (16 of 16 chains), ``x_reset_sim``, BIST schedule,
+SLVT share, hold buffers, outline, floorplan and scan chains, the four SDC read-backs, both
+Liberty view comparisons (18 of 18 arcs each) and ``bist_netlist_sim`` (22 of 22 runs, 3,848
+cycles each). ``gatesim`` passed 24 of 24.
+
+The layout is run 40's again, byte for byte: the base's saved stages up to the global route
+(``synth/rsch.v`` 3d27e348..., ``2_floorplan.def`` 0d15acc6..., ``3_place.def`` a96a1d3a...,
+``4_cts.def`` fedcf0f3..., ``5_1_grt.def`` d1c09b98...) and its ``5_2_route.def`` (6e8198a7...)
+equal run 30's, and the functional ECO's placed DEF (e5a40db7...), the routed 1.1 DEF
+(f8d83785...) and the final DEF (816d248a...) equal run 40's. The functional ECO's first route
+session stopped with DRT-1231 on ``u_ingress.tag_group[5].slot_bits[2][4]_reg/SI`` once more, and
+the second routed clean; the timing ECO routed clean in its first session. Every figure of run
+40 above therefore holds for run 43.
+
+====================================== ============================================
+stage, run 43                          wall time (from file and log times)
+====================================== ============================================
+base, 1.0 flow to its routed database  1 h 11 min, of which global route 7.5 min,
+                                       detailed route 31 min and the 1.0 timing ECO
+                                       20 min
+functional ECO                         42 min: 4.7 synthesis of the patch, cones,
+                                       placement and repair, 17 in the stopped
+                                       route session, 20 in the clean one (19 of
+                                       detailed route)
+timing ECO                             24 min: 4.8 extraction and repair, 19 route
+fill, final and GDS                    6 min
+sign-off, own scripts, views, BIST     17 min
+====================================== ============================================
+
+The ECO's three route sessions took 56 minutes, 17 of them in the session that DRT-1231
+stopped, against 38.5 minutes of global and detailed route for the whole 1.0 block on the same
+machine. Each detailed route of the routed block took 18 to 20 minutes however few nets it
+routed, so the ECO saves placement, the clock tree and repair, not routing time.
+
+Run 44 is ``signoff run signoff/rsch.toml --release -D build=build -D
+base=build/base/src/build/rsch -j 12 --out build/release/rsch`` in run 43's clone, at fff6afd, on
+run 43's build (14:16:15 to 14:28:58)::
+
+    SIGNOFF PASS rsch: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``frozen`` passed (0 moved, 0 removed, 0 resized, 701 added, 1,311 nets rerouted), as did
+``equiv``, ``rtl``, ``gatesim`` (24 of 24) and ``record`` (17 of 17 figures). Mutants stayed at
+29 of 30, and 20 of 20 in control, with mutant 8 surviving, and coverage at 99.65% of lines and
+99.60% of branches.
+
+Timing views of both releases (runs 43 and 45)
+----------------------------------------------
+
+Run 45 wrote the 1.0 views on run 43's rebuilt base, whose routed DEF equals run 30's, by the
+base's own ``make views THREADS=3`` (fill, final, GDS and views, 13 minutes, every view check
+passed). ``scripts/view_figures.py`` reads each view's clock insertion delays (least of the
+``min_clock_tree_path`` arc to greatest of the ``max_clock_tree_path`` arc) and the greatest hold
+requirement that an input sets after a clock edge. It cannot run on a view without tree path
+arcs or hold arcs (``tests/test_view_figures.py``). Times in ps, 1.0 (run 45) against 1.1
+(run 43):
+
+=============================================== ============== ==============
+figure                                          1.0            1.1
+=============================================== ============== ==============
+``clk`` insertion, SS view                      302.9 to 538.9 303.9 to 540.1
+``clk`` insertion, FF view                      184.8 to 309.5 185.4 to 310.2
+``pclk`` insertion, SS view                     95.2 to 117.2  95.6 to 117.7
+``pclk`` insertion, FF view                     60.6 to 74.3   60.9 to 74.5
+``clk`` hold requirement, FF view, all inputs   173.1          162.4
+                                                (``scan_in[14]``) (``scan_in[10]``)
+``clk`` hold requirement, FF view, ``scan_in``  160.5          160.6
+left out                                        (``cmd_data[79]``) (``cmd_data[113]``)
+``pclk`` hold requirement, FF view              20.0           20.2
+                                                (``apb_pwdata[2]``) (``apb_pwdata[2]``)
+=============================================== ============== ==============
+
+The insertion delays of run 45 round to the figures that the integration notes gave for run 30.
+The hold requirement that they gave, "up to 152 ps (``cmd_data``)", was ``cmd_data[0]``'s fall
+constraint, not the greatest: the 1.0 fast view asks up to 160.5 ps on ``cmd_data[79]`` and
+173.1 ps on ``scan_in[14]``. The 1.1 views ask 0.6 to 1.2 ps more insertion, 0.1 ps more on the
+functional inputs, and 10.7 ps less on ``scan_in``, where the timing ECO's three buffers sit.
+
 Findings on release 1.0
 -----------------------
 

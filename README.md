@@ -32,8 +32,10 @@ Run 41, `signoff run signoff/rsch.toml --release` on run 40's build at the same 
 
 with `frozen` passed against the rebuilt 1.0 base (runs/release_1_1.rst). Run 40 took 3 h 22 min
 at 12 threads, 1 h 36 min of it in the base. Its layout equals run 38's byte for byte, from the
-base's routed DEF to the final DEF, and every sign-off figure is the same. Release 1.0 is signed
-off (below).
+base's routed DEF to the final DEF, and every sign-off figure is the same. Runs 43 and 44 repeated
+runs 40 and 41 from a clean checkout of fff6afd, which has the same design and flow files, on a
+replaced machine: the same two verdicts and the same layout byte for byte, in 2 h 40 min.
+Release 1.0 is signed off (below).
 
 ![Cells added by the ECO](runs/rsch_eco_1_1.png)
 
@@ -101,8 +103,8 @@ runs/closure.rst gives the changes from run 18 to run 30.
 
 The figures are release 1.1's from run 40 (2b1fbb3; the sign-off command's report and the own
 scripts of `make signoff`, with `record`, `frozen` and the mutants from run 41), with release
-1.0's from run 30 in brackets where they differ. Macro
-timing rests on typical-only views, so every path through a macro is an estimate.
+1.0's from run 30 in brackets where they differ. Runs 43 and 44 (fff6afd) gave every figure of
+this table again, from the same layout. Macro timing rests on typical-only views, so every path through a macro is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -188,7 +190,7 @@ integration notes (`doc/integration.rst`) go with them.
 | `constraints/` | SDC for the modes `func`, `shift`, `capture`, `bist`, and for the physical flow |
 | `flow/` | synthesis script, the Tcl flow library with the block's stage scripts, and in `flow/eco/` the hand patches of the 1.1 ECO |
 | `signoff/` | sign-off configuration and the specification's locked limits |
-| `scripts/` | the floorplan and scan check, the own target checks, the scan shift and BIST netlist simulations, the view comparison, the pin map, and the ECO's register-name check, cone extraction and frozen-cell check |
+| `scripts/` | the floorplan and scan check, the own target checks, the scan shift and BIST netlist simulations, the view comparison and the views' figures for the integration notes (`scripts/view_figures.py`), the pin map, and the ECO's register-name check, cone extraction and frozen-cell check |
 | `doc/` | specification (`plan.rst`), interface, design review, models, integration notes, pin map, BIST schedule |
 | `runs/` | run records and the table of runs |
 | `tests/` | model and check tests; `tests/cases/` holds their inputs |
