@@ -409,6 +409,10 @@ run 43's build (14:16:15 to 14:28:58)::
 29 of 30, and 20 of 20 in control, with mutant 8 surviving, and coverage at 99.65% of lines and
 99.60% of branches.
 
+Continuous integration on 683d2f0, which holds the records of runs 43 to 45 and
+``scripts/view_figures.py`` with its tests (``.ci/run`` in a clean clone, empty home,
+``THREADS=4``), ended "ci: 5 passed, 0 failed" in 11 minutes.
+
 Timing views of both releases (runs 43 and 45)
 ----------------------------------------------
 
