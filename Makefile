@@ -13,7 +13,6 @@ all: test
 
 include flow/synth.mk
 include flow/flow.mk
-include flow/eco.mk
 include flow/checks.mk
 include flow/handoff.mk
 
@@ -43,7 +42,7 @@ signoff:
 	@mkdir -p $(BUILD)/logs; status=0; \
 	$(MAKE) views THREADS=$(SIDE_THREADS) > $(BUILD)/logs/views.log 2>&1 & views=$$!; \
 	$(MAKE) bist-netlist-sim THREADS=$(SIDE_THREADS) > $(BUILD)/logs/bist_netlist_sim.log 2>&1 & bist=$$!; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D base=$(BASE_BUILD) -j $(THREADS) --record \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --record \
 	  --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	$(MAKE) scan-shift-sim || status=1; \
 	$(MAKE) x-reset-sim || status=1; \

@@ -5,8 +5,8 @@ create_clock -name clk -period 5000 [get_ports clk]
 # Mode pins
 # The tester holds the mode pins for the whole of a mode, so each is a constant here.
 set_case_analysis 1 [get_ports test_mode]
-# Shift enable held for the shift cycles
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed from its port with the scan budget, to every SE pin and clock
+# gate test enable. The functional D paths are then also timed at the shift period.
 # Memory BIST off while scanning
 set_case_analysis 0 [get_ports mbist_mode]
 

@@ -4,11 +4,8 @@ CHECK_STAGE ?= $(if $(wildcard $(FLOW_BUILD)/6_final.def),6_final,3_place)
 CHECK_DEF := $(FLOW_BUILD)/$(CHECK_STAGE).def
 CHECK_ODB := $(FLOW_BUILD)/$(CHECK_STAGE).odb
 
-# A layout of the functional ECO takes its floorplan from the base and its chains from the ECO
-CHECK_FLOORPLAN := $(firstword $(wildcard $(FLOW_BUILD)/reports/2_1_floorplan.txt) \
-	$(BASE_BUILD)/reports/2_1_floorplan.txt)
-CHECK_CHAINS := $(firstword $(wildcard $(FLOW_BUILD)/reports/5_2_2_functional_scan.txt) \
-	$(FLOW_BUILD)/reports/3_place_scan.txt)
+CHECK_FLOORPLAN := $(FLOW_BUILD)/reports/2_1_floorplan.txt
+CHECK_CHAINS := $(FLOW_BUILD)/reports/3_place_scan.txt
 
 .PHONY: own-checks scan-shift-sim x-reset-sim
 

@@ -107,8 +107,24 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(STAMPS)/5_1_grt
 $(FLOW_BUILD)/5_2_1_droute.odb: $(FLOW_BUILD)/5_1_grt.odb $(STAMPS)/5_2_1_droute
 	$(call run_stage,5_2_1_droute,droute.tcl)
 
-# The routed database 5_2_route.odb of release 1.1 is the functional ECO's, in eco.mk. The stages
-# above still build a fresh placement for the continuous-integration checks.
+# Timing ECO on the detailed route's own extraction, placed and globally routed
+$(STAMPS)/5_2_route_placed: flow-stamps
+	flow/stamp.sh $@ $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/rsch/corners.tcl flow/rsch/extract.tcl \
+	  flow/rsch/eco.tcl
+
+$(FLOW_BUILD)/5_2_1_droute_fast.spef: $(FLOW_BUILD)/5_2_1_droute.odb
+	$(call extract_corners,5_2_1_droute)
+
+$(FLOW_BUILD)/5_2_route_placed.odb: export RSCH_ECO_FROM := 5_2_1_droute
+$(FLOW_BUILD)/5_2_route_placed.odb: $(FLOW_BUILD)/5_2_1_droute_fast.spef $(STAMPS)/5_2_route_placed
+	$(call run_stage,5_2_route_placed,eco.tcl)
+
+# Its detailed route, in fresh sessions
+$(STAMPS)/eco_route: flow-stamps
+	flow/stamp.sh $@ $(FLOW_LIBRARY) flow/rsch/corners.tcl flow/rsch/eco_route.tcl flow/eco_route.sh
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route_placed.odb $(STAMPS)/eco_route
+	flow/eco_route.sh $(FLOW_BUILD) 5_2_route $(THREADS)
 
 $(FLOW_BUILD)/5_3_fill.odb: $(FLOW_BUILD)/5_2_route.odb $(STAMPS)/5_3_fill
 	$(call run_stage,5_3_fill,fill.tcl)

@@ -5,22 +5,14 @@ design = "design.json"
 # Twice the tools' time-outs for 72,000 placed cells
 patience = 2
 
-# Build folder and the 1.0 base's, which a trial on another build names with -D
+# Build folder, which a trial on another build names with -D
 [vars]
 build = "build"
-base = "build/base/src/build/rsch"
 
 [files]
 synth = "$build/rsch/synth/rsch.v"
 odb = "$build/rsch/6_final.odb"
 gds = "$build/rsch/6_final.gds"
-
-# Release 1.1 is a functional ECO on the routed layout of release 1.0, rebuilt from its release
-# commit by make base
-[frozen]
-start = "$base/5_2_route.odb"
-keep = ["placement", "pins", "outline"]
-reason = "every 1.0 instance keeps its master, place and orientation, and no port or outline changes"
 
 # Macros, with the project's behavioural models
 [[macro]]

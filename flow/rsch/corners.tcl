@@ -79,7 +79,9 @@ proc repair_frozen_base {base_cells setup_margin hold_margin hold_margin_scan} {
 # leave the SI checks out and repair the other paths to the full margin. The second passes take
 # the SI checks back in every setting, to the scan margin, because a chain hop joins neighbouring
 # flops whose arrivals the estimates predict more closely than those of paths across the block.
-# mbist_mode returns to 0 as the flow constraints hold it.
+# The shift setting comes last with scan_en free, because the shift constraints time scan_en from
+# its port to every SE pin and clock-gate test enable. mbist_mode returns to 0 as the flow
+# constraints hold it.
 proc repair_hold_by_mode {margin scan_margin} {
   set settings {0 0 0 1 0 0 1 0 1}
   set scan_flops [get_lib_cells */SDF*]
@@ -91,9 +93,13 @@ proc repair_hold_by_mode {margin scan_margin} {
     repair_timing -hold -hold_margin $margin
   }
   unset_disable_timing -from CLK -to SI $scan_flops
-  foreach {test_mode scan_enable mbist} [concat $settings {1 1 0}] {
+  foreach {test_mode scan_enable mbist} [concat $settings {1 free 0}] {
     set_case_analysis $test_mode [get_ports test_mode]
-    set_case_analysis $scan_enable [get_ports scan_en]
+    if {$scan_enable eq "free"} {
+      unset_case_analysis [get_ports scan_en]
+    } else {
+      set_case_analysis $scan_enable [get_ports scan_en]
+    }
     set_case_analysis $mbist [get_ports mbist_mode]
     repair_timing -hold -hold_margin $scan_margin
   }
