@@ -100,9 +100,11 @@ reset       edge  domain what it does alone
                          ``tlp_eop`` and returns the ``clk`` registers to their reset values.
                          ``bm_ready``, ``cmd_ready`` and ``tlp_valid`` stay low until the
                          credits have been reloaded from the ``fc_`` inputs after the
-                         release, and ``cmd_done_valid`` stays low during the reset. APB
-                         accesses during the reset, and just after it, end with
-                         ``apb_pslverr``.
+                         release, and ``cmd_done_valid`` stays low during the reset. An APB
+                         access that starts during the reset, or within 4 ``pclk`` cycles
+                         after its release, is either refused, ending with ``apb_pslverr``
+                         high and no effect, or carried out after the release, ending
+                         normally. A later access completes normally.
 ``presetn`` north pclk   Returns the APB slave to idle and drops an access in progress. The
                          ``clk`` side finishes or drops the request, and traffic goes on.
 =========== ===== ====== =====================================================================
@@ -137,9 +139,13 @@ bist     1             0           1              1.111 ns As in capture. The co
                                                            macros.
 ======== ============= =========== ============== ======== ========================================
 
-Each mode's constraints hold ``scan_en`` constant, so its change between shift and capture cycles
-is not timed at sign-off. The tester changes it while ``clk`` is stopped or running at the shift
-rate.
+The shift constraints time ``scan_en`` from its port, with the scan budget, to every SE pin and
+clock-gate test enable. The other modes hold it constant. The tester changes it while ``clk`` is
+stopped or running at the shift rate.
+
+After a test mode, ``rst_n`` and ``presetn`` are asserted before functional use. Shift, capture
+and BIST change the flops and the macros, and a transfer held in the APB port register when the
+clocks stop would otherwise start in the test mode and end with a stray ``apb_pready``.
 
 Core wrapper and test
 ---------------------
@@ -186,14 +192,14 @@ credits             ``fc_``                        550 ps
 command front end   ``cmd_``                       600 ps
 APB                 ``apb_``                       4 ns of ``pclk`` in func, 40% of the ``clk``
                                                    period in the test modes
-scan                ``scan_in``, ``scan_out``      40% of the ``clk`` period (2 ns in shift)
+scan                ``scan_in``, ``scan_out``,     40% of the ``clk`` period (2 ns in shift)
+                    ``scan_en``
 memory BIST         ``mbist_start``,               40% of the ``clk`` period
                     ``mbist_done``, ``mbist_fail``
 resets              ``rst_n``, ``presetn``         asynchronous in func, with at most 1.111 ns from
                                                    the pin to the synchroniser, and 40% of the
                                                    ``clk`` period in the test modes
-mode pins           ``test_mode``, ``scan_en``,    constant in every mode, so not timed
-                    ``mbist_mode``
+mode pins           ``test_mode``, ``mbist_mode``  constant in every mode, so not timed
 =================== ============================== ==================================================
 
 The Liberty views are written without the driving cell on the inputs. Had it stayed, every input

@@ -91,10 +91,10 @@ A message is transferred in every cycle in which ``cmd_valid`` and ``cmd_ready``
 =================== ========================================================================================
 type                body
 =================== ========================================================================================
-0 context           ``cmd_data[63:0]`` PRP1; ``[79:64]`` CID; ``[85:80]`` SQ index; ``[127:96]`` entry DW0
-1 page pointer      ``cmd_index[3:0]`` = j, the pointer of page j + 1; ``cmd_data[63:0]`` its host address
+0 context           ``cmd_data[63:0]`` PRP1; ``[79:64]`` CID; ``[85:80]`` SQ index, below ``NUM_SQ``; ``[127:96]`` entry DW0
+1 page pointer      ``cmd_index[3:0]`` = j, the pointer of page j + 1; ``cmd_index[5:4]`` ignored; ``cmd_data[63:0]`` its host address
 2 CQ head doorbell  ``cmd_index`` = CQ; ``cmd_data[15:0]`` the new head
-3 SQ head           ``cmd_index`` = SQ; ``cmd_data[15:0]`` the SQ head to report in later entries
+3 SQ head           ``cmd_index`` = SQ, below ``NUM_SQ``; ``cmd_data[15:0]`` the SQ head to report in later entries
 =================== ========================================================================================
 
 Unused body bits are ignored. Page pointers are 4 KB aligned; their bits 11:0 are ignored.
@@ -108,7 +108,7 @@ North: APB
 ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
 ``apb_pwdata[31:0]`` in; ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` out. APB3, one
 slave. A transfer starts on ``apb_psel`` alone (the slave does not need to see the setup phase)
-and is answered with exactly one cycle of ``apb_pready``. A transfer takes about 12 ``pclk``
+and is answered with exactly one cycle of ``apb_pready``. A transfer takes about 6 ``pclk``
 cycles, since it crosses into ``clk`` and back.
 
 South: test, clock and reset
@@ -148,7 +148,7 @@ Contracts on the command front end and buffer manager
    when the slots run out ``bm_ready`` falls for every command, including beats that continue
    an open chunk, so the whole block stalls.
 6. Each SQ sends its completions to the CQ given in its ``SQ_CFG`` register, set before the SQ
-   is used.
+   is used and changed only while the SQ has no command outstanding.
 
 A beat that breaks contracts 1, 3 or 4 as RSCH can see it (no context for the tag, a chunk that
 does not start at ``bm_offset[2:0] = 0``, a last beat elsewhere than 7, a 33rd open chunk) sets
@@ -165,14 +165,18 @@ command's buffer, page ``p = P >> 12``, offset ``o = P[11:0]``. Its address is
 ``A = base(p) + o``, where ``base(0) = PRP1`` with bits 11:0 cleared and ``base(p)`` for
 ``p >= 1`` is page pointer ``p - 1``. If ``o + 256 <= 4096`` it is sent as one TLP of 64
 dwords. Otherwise it is split into a TLP of ``L1 = (4096 - o) / 4`` dwords at ``A`` and a TLP
-of ``64 - L1`` dwords at ``base(p + 1)``, in that order.
+of ``64 - L1`` dwords at ``base(p + 1)``, in that order. The function's Max_Payload_Size must be
+at least 256 bytes.
 
-Header dwords (dword 0 first):
+Each TLP has a three-dword (3DW) header when its address is below 4 GB (address bits 63:32 all
+0) and a four-dword (4DW) header otherwise, as the *PCI Express Base Specification* requires
+(section 2.2.4.1). The two TLPs of a split chunk each follow their own address, so they may
+differ. Header dwords (dword 0 first):
 
 ===== ======= =====================================================================================
 dword bits    field
 ===== ======= =====================================================================================
-0     31:29   fmt = 3'b011 (4DW header with data)
+0     31:29   fmt = 3'b010 (3DW header with data) or 3'b011 (4DW header with data)
 0     28:24   type = 5'b00000 (memory write)
 0     23:14   zero (TC, Attr[2], TH, TD, EP)
 0     13      Attr[1], Relaxed Ordering: ``SQ_CFG[s].RELAXED`` AND ``CTRL.RELAXED_ENABLE``
@@ -183,25 +187,28 @@ dword bits    field
 1     15:8    tag, zero
 1     7:4     last byte enable: 4'hF, or 4'h0 for a one-dword TLP
 1     3:0     first byte enable: 4'hF
-2     31:0    address bits 63:32
-3     31:2    address bits 31:2
-3     1:0     zero
+2     31:2    3DW: address bits 31:2, with bits 1:0 zero
+2     31:0    4DW: address bits 63:32
+3     31:2    4DW: address bits 31:2, with bits 1:0 zero
 ===== ======= =====================================================================================
 
 Here ``s`` is the SQ the chunk was granted from. Both attribute bits are sampled once per chunk
 at its grant, so both TLPs of a split chunk carry the same values (see `Queue attributes`_).
 
-A TLP of ``L`` dwords is ``4 + L`` dwords long, in ``ceil((4 + L) / 8)`` beats. The first beat
-carries the header in dwords 0 to 3 and payload dwords 0 to 3 in dwords 4 to 7. Payload dword
+A TLP of ``L`` dwords with an ``H``-dword header (``H`` = 3 or 4) is ``H + L`` dwords long, in
+``ceil((H + L) / 8)`` beats. The header is in dwords 0 to ``H - 1`` of the first beat, and payload
+dword ``i`` is in dword ``(H + i) mod 8`` of beat ``(H + i) / 8`` (integer division). Payload dword
 ``i`` is bytes ``4i`` to ``4i + 3`` of the TLP's data, taken from the staged beats with the same
-bit order as ``bm_data``. ``tlp_last_dw = (4 + L - 1) mod 8``. A whole chunk takes 9 beats with
-``tlp_last_dw = 3``.
+bit order as ``bm_data``. ``tlp_last_dw = (H + L - 1) mod 8``. A whole chunk takes 9 beats,
+with ``tlp_last_dw`` = 2 below 4 GB and 3 above.
 
 Completion entry
 ~~~~~~~~~~~~~~~~
 
-One beat, ``tlp_sop`` and ``tlp_eop`` high, ``tlp_last_dw = 7``: a data-write header of length 4
-at ``CQ_BASE[c] + 16 * tail``, then the entry. The entry's header always carries 0 in both
+One beat, ``tlp_sop`` and ``tlp_eop`` high: a data-write header of length 4 at
+``CQ_BASE[c] + 16 * tail``, a 64-bit sum, then the entry. The header has 3 or 4 dwords by the
+rule for data writes, so the entry's dword ``j`` is in beat dword ``H + j`` and ``tlp_last_dw`` is
+6 below 4 GB and 7 above. The entry's header always carries 0 in both
 attribute bits (DW0 bits 13:12), whatever its SQ's ``SQ_CFG`` and ``CTRL`` hold: the host learns
 from the entry that the command's data is in memory, so the entry must not pass the command's
 data writes (Relaxed Ordering clear) and must be snooped (No Snoop clear).
@@ -209,13 +216,14 @@ data writes (Relaxed Ordering clear) and must be snooped (No Snoop clear).
 ===== ======= =====================================================================================
 dword bits    field
 ===== ======= =====================================================================================
-4     31:0    DW0 from the context
-5     31:0    zero
-6     15:0    SQ head, the last value from an SQ-head message for the command's SQ (0 after reset)
-6     31:16   SQ identifier: the SQ index
-7     15:0    CID
-7     16      phase of the CQ's current pass (1 on the first pass)
-7     31:17   status, from ``bm_status`` of the last beat
+0     31:0    DW0 from the context
+1     31:0    zero
+2     15:0    SQ head, the last value from an SQ-head message for the command's SQ (0 after
+              reset); a message accepted after the command's last beat may or may not count
+2     31:16   SQ identifier: the SQ index
+3     15:0    CID
+3     16      phase of the CQ's current pass (1 on the first pass)
+3     31:17   status, from ``bm_status`` of the last beat
 ===== ======= =====================================================================================
 
 The entry follows the command's last data TLP. Data TLPs of other commands may come between a
@@ -227,7 +235,8 @@ Order and throughput
 Chunks of one SQ leave in the order they were completed on the west port. Chunks of one command
 leave in order. Among SQs, the arbiter grants by weighted round robin: the queue it last served
 keeps the grant for up to ``weight`` consecutive chunks while it stays eligible, then the next
-eligible queue in index order (wrapping) takes over. A queue with weight 0 is never granted.
+eligible queue in index order (wrapping) takes over. A pause in which no queue is granted does
+not restart the count. A queue with weight 0 is never granted.
 At most one chunk is granted every four cycles.
 
 An SQ is eligible when its list is not empty, ``CTRL.ENABLE`` is set, the credits allow one full
@@ -251,7 +260,8 @@ nothing else is waiting.
 Registers
 ---------
 
-APB byte addresses, 32-bit registers. Unlisted addresses read 0 and ignore writes, without error.
+APB byte addresses, 32-bit registers. Unlisted addresses, including those with bits 1:0 not 0,
+read 0 and ignore writes, without error.
 
 =============== ========== ====== ================================================================
 address         name       access fields
@@ -265,7 +275,7 @@ address         name       access fields
 0x018           CONFIG     RO     [7:0] ``NUM_SQ``
 0x100 + 4s      SQ_CFG[s]  RW     [3:0] weight, [13:8] CQ, [16] RELAXED, [17] NO_SNOOP (reset 0);
                                   s < ``NUM_SQ``
-0x200 + 8c      CQ_BASE_LO RW     base address bits 31:0 of CQ c
+0x200 + 8c      CQ_BASE_LO RW     base address bits 31:0 of CQ c; bits 1:0 are not used
 0x204 + 8c      CQ_BASE_HI RW     base address bits 63:32 of CQ c
 0x400 + 4c      CQ_SIZE[c] RW     [15:0] entries minus 1; a write also sets head and tail to 0,
                                   phase to 1 and the free count to the size field
@@ -274,7 +284,8 @@ address         name       access fields
 =============== ========== ====== ================================================================
 
 A CQ is set up (``CQ_BASE``, ``CQ_SIZE``) while no command for it is outstanding. ``CQ_BASE``
-and ``CQ_SIZE`` read back what was written; they are undefined after reset until written.
+reads back what was written, and ``CQ_SIZE`` its bits 15:0 (bits 31:16 read 0). Both are
+undefined after reset until written.
 
 Queue attributes
 ----------------
@@ -302,6 +313,10 @@ chunks between the grant and the end of their last TLP, so at most four chunks g
 the write can leave after ``apb_pready`` with the old value. Chunks leave the east port in grant
 order, so those chunks leave ahead of every chunk granted after the write; which chunk is the
 first with the new value is otherwise free.
+
+``REQ_ID`` is taken as each header beat is formed, for data writes and entries alike. Every TLP
+whose header is on ``tlp_data`` after the ``apb_pready`` of a ``REQ_ID`` write carries the new
+value. One sent while the write is in progress may carry either.
 
 Sequence after an enable is cleared
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,8 +379,9 @@ event                     what is seen
                           registers, credits are loaded from the ``fc_`` inputs; ``bm_ready``
                           and ``cmd_ready`` rise within 6 cycles of the release
 APB during a core reset   an access that starts during a core reset, or within 4 ``pclk``
-                          cycles after its release, completes with ``apb_pslverr`` high and no
-                          effect; a later access completes normally
+                          cycles after its release, is either refused, ending with
+                          ``apb_pslverr`` high and no effect, or carried out after the release,
+                          ending normally; a later access completes normally
 ``presetn`` low           the APB slave is idle; an access in progress is dropped
 ``presetn`` high          an access starting in the first cycle after release is answered
 ========================= ====================================================================
@@ -390,3 +406,5 @@ is captured. In ``bist`` mode (``mbist_mode`` high too), a one-cycle ``mbist_sta
 fail flags and ``mbist_done``, runs the three groups, and raises ``mbist_done`` after 3,848
 cycles. ``mbist_fail[i]`` is set if macro ``i`` (numbered as in the specification's memory table)
 returned a wrong word. At most 10 macros are enabled in any cycle.
+
+After a test mode, ``rst_n`` and ``presetn`` are asserted before functional use.

@@ -40,7 +40,7 @@ ingress writer     ``rsch_ingress``      west port registers, per-tag open-chunk
                                          write FIFO, bank writes, descriptor write and link at chunk end
 staging            ``rsch_staging``      eight 64x256 banks, read priority, registered 8-way read select
 ready-queue        ``rsch_ready_queue``  per-SQ lists of complete chunks, descriptor macro
-arbiter            ``rsch_arbiter``      eligibility, weighted round robin, at most one grant per two cycles
+arbiter            ``rsch_arbiter``      eligibility, weighted round robin, at most one grant every four cycles
 credits            ``rsch_credit``       ``fc_`` port registers, limits, consumed counters, the single
                                          check-and-debit point
 TLP builder        ``rsch_tlp_builder``  context and page-pointer macros, address, 4 KB split, header,
@@ -146,16 +146,17 @@ and the slot is linked to the tail of the list of the tag's SQ.
 The arbiter picks one SQ every four cycles at most, by weighted round robin over the eligible
 queues, and pops the head chunk of its list. The TLP builder then reads the descriptor, the
 context and the page pointers, computes the host address, splits the chunk at a 4 KB boundary
-when needed, and builds the 4DW memory-write header. It reads the chunk's beats from the banks,
-realigns them by dwords behind the 16-byte header, and sends the TLP on the east port. A chunk
+when needed, and builds the memory-write header, with three dwords below 4 GB and four above.
+It reads the chunk's beats from the banks, realigns them by dwords behind the header, and sends
+the TLP on the east port. A chunk
 gives one TLP of 64 dwords (9 beats) or, when it crosses a 4 KB boundary, two TLPs of
 ``L1 = (4096 - offset) / 4`` and ``64 - L1`` dwords. The slot is freed when its last beat has
 been read.
 
 For a last chunk the builder sends the entry request (``cpl_req_*``) to the completion
 builder in cycle 8, once the context is out, so the entry is ready long before the header check
-of the chunk's first TLP. After the last chunk of a command the completion builder's entry TLP follows: 4DW header and
-one 16-byte entry, exactly one beat. Its tag is retired on ``cmd_done_valid`` in the cycle after
+of the chunk's first TLP. After the last chunk of a command the completion builder's entry TLP follows: a 3DW or 4DW
+header and one 16-byte entry, exactly one beat. Its tag is retired on ``cmd_done_valid`` in the cycle after
 that beat is on the east port.
 
 Pipeline
@@ -212,8 +213,8 @@ full TLP (1 header, 16 data credits), which any PCIe partner can advertise.
 
 A chunk needs at most 2 header and 17 data credits (a split at a dword offset gives 63 + 1
 dwords, 16 + 1 credits), and its command's entry 1 and 1 more. A grant does not debit anything,
-so a split chunk with exactly 17 data credits free sends its first TLP and waits for credit for
-the second.
+so a split chunk that needs 17 data credits, with 16 free, sends its first TLP and waits for
+credit for the second.
 
 CQ space
 ~~~~~~~~
@@ -277,8 +278,9 @@ reset, and until that load, ``bm_ready`` and ``cmd_ready`` are low and ``tlp_val
 
 An APB reset (``presetn``) alone returns the APB slave and its side of the handshake to idle.
 The ``clk`` side finishes or drops a request whose partner went away, as the four-phase protocol
-allows. APB accesses during a core reset complete with ``apb_pslverr`` high and no effect: a
-core-in-reset flag, set by the core reset and cleared only once the ``clk`` side has seen the
+allows. An APB access that starts during a core reset, or within 4 ``pclk`` cycles after its
+release, is either refused, ending with ``apb_pslverr`` high and no effect, or carried out after
+the release, ending normally. A core-in-reset flag, set by the core reset and cleared only once the ``clk`` side has seen the
 request low, crosses into ``pclk``, so even a one-cycle core reset is seen.
 
 Modes and the core wrapper
