@@ -284,6 +284,7 @@ module rsch #(
     .stg_wr_slot     (stg_wr_slot),
     .stg_wr_data     (stg_wr_data),
     .stg_wr_ready    (stg_wr_ready),
+    .stg_rd_bank     (stg_rd_bank),
     .link_valid      (link_valid),
     .link_slot       (link_slot),
     .link_sq         (link_sq),

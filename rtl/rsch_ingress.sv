@@ -1,7 +1,8 @@
 // West-port writer. A beat accepted from the buffer manager is registered, gets its chunk slot
 // from the tag's open-chunk entry (the first beat of a chunk takes a slot from the free list),
-// and waits in a four-beat write FIFO whose head register writes bank b of the slot for beat b.
-// When beat 7 is written, the chunk's descriptor is linked to the list of the SQ of its tag.
+// and waits in a four-beat write buffer whose head register writes bank b of the slot for beat b.
+// The head is loaded with the oldest beat for a bank that the staging reader cannot read in the
+// next cycle. When beat 7 is written, the chunk's descriptor is linked to the SQ of its tag.
 module rsch_ingress (
   input  logic         clk,
   input  logic         rst,
@@ -26,6 +27,7 @@ module rsch_ingress (
   output logic [5:0]   stg_wr_slot,
   output logic [255:0] stg_wr_data,
   input  logic         stg_wr_ready,
+  input  logic [2:0]   stg_rd_bank,
 
   output logic         link_valid,
   output logic [5:0]   link_slot,
@@ -92,9 +94,20 @@ module rsch_ingress (
   beat_t        incoming;
   beat_t        queue [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] entry_clk;
-  logic [1:0]   write_pointer;
-  logic [1:0]   read_pointer;
+  logic [QUEUE_DEPTH-1:0] entry_valid;
+  logic [QUEUE_DEPTH-1:0] entry_older [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] entry_oldest;
+  logic [QUEUE_DEPTH-1:0] entry_allowed;
+  logic [QUEUE_DEPTH-1:0] entry_clear;
+  logic [QUEUE_DEPTH-1:0] entry_preferred;
+  logic [QUEUE_DEPTH-1:0] entry_pick;
+  logic [QUEUE_DEPTH-1:0] entry_write;
+  logic [2:0]   pair_older;
   logic [1:0]   queue_count;
+  logic         incoming_allowed;
+  logic         incoming_clear;
+  logic [2:0]   incoming_distance;
+  logic         pick_incoming;
   logic         head_clk;
   logic         head_valid;
   logic         head_free;
@@ -103,8 +116,10 @@ module rsch_ingress (
   logic         to_queue;
   logic         pop;
   beat_t        head;
+  beat_t        head_next;
 
   logic [2:0]   fifo_used;
+  logic         head_leaves;
   logic [6:0]   slots_needed;
 
   // Port registers
@@ -271,10 +286,10 @@ module rsch_ingress (
     end
   end
 
-  // Write FIFO
-  // The head has a register of its own, so the bank pins see a flop rather than the queue's
-  // read mux. A beat goes straight to the head when nothing waits before it, which keeps the
-  // bank write in cycle 2. Up to three more beats wait behind the head, each entry gated.
+  // Write buffer
+  // The head has a register of its own, so the bank pins see a flop rather than a read mux. A
+  // beat goes straight to the head when it is the one picked, which keeps the bank write in
+  // cycle 2. Up to three more beats wait behind the head, each entry gated.
   assign incoming.data = port_data;
   assign incoming.bank = port_offset[2:0];
   assign incoming.slot = beat_slot;
@@ -286,14 +301,73 @@ module rsch_ingress (
 
   assign pop = head_valid && stg_wr_ready;
   assign head_free = !head_valid || pop;
-  assign from_queue = head_free && queue_count != 2'd0;
-  assign to_head = head_free && queue_count == 2'd0 && push;
+
+  // Age of the waiting beats
+  // pair_older holds, per pair of entries, whether the lower one is older (0 before 1, 0 before
+  // 2, 1 before 2). Bit j of entry_older[i] is set when entry j is older than entry i.
+  assign entry_older[0] = {!pair_older[1], !pair_older[0], 1'b0};
+  assign entry_older[1] = {!pair_older[2], 1'b0, pair_older[0]};
+  assign entry_older[2] = {1'b0, pair_older[2], pair_older[1]};
+
+  // Head choice
+  // The reader reads bank stg_rd_bank or the next one in the cycle after the head is loaded, so
+  // a beat for any other bank never waits. A beat for bank 7 links its chunk, so it goes only
+  // when every older beat has gone, which keeps the chunk's other beats and the SQ order ahead
+  // of the link. A beat that goes straight from the port register is younger than every entry.
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : entry_choice
+    logic [2:0] distance;
+    assign distance = queue[entry].bank - stg_rd_bank;
+    assign entry_oldest[entry] = entry_valid[entry] && (entry_valid & entry_older[entry]) == '0;
+    assign entry_allowed[entry] = entry_valid[entry] && (queue[entry].bank != 3'd7 || entry_oldest[entry]);
+    assign entry_clear[entry] = distance[2:1] != 2'd0;
+    assign entry_preferred[entry] = entry_allowed[entry] && entry_clear[entry];
+  end
+
+  assign incoming_allowed = push && (incoming.bank != 3'd7 || entry_valid == '0);
+  assign incoming_distance = incoming.bank - stg_rd_bank;
+  assign incoming_clear = incoming_distance[2:1] != 2'd0;
+
+  always_comb begin
+    entry_pick = '0;
+    pick_incoming = 1'b0;
+    if (entry_preferred != '0) begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        entry_pick[entry] = entry_preferred[entry] && (entry_preferred & entry_older[entry]) == '0;
+      end
+    end
+    else if (incoming_allowed && incoming_clear) begin
+      pick_incoming = 1'b1;
+    end
+    else if (entry_valid != '0) begin
+      entry_pick = entry_oldest;
+    end
+    else begin
+      pick_incoming = 1'b1;
+    end
+  end
+
+  assign from_queue = head_free && entry_pick != '0;
+  assign to_head = head_free && pick_incoming && push;
   assign to_queue = push && !to_head;
+
+  // Flow control keeps a free entry for every beat that does not go to the head
+  always_comb begin
+    entry_write = '0;
+    if (!entry_valid[0]) begin
+      entry_write[0] = to_queue;
+    end
+    else if (!entry_valid[1]) begin
+      entry_write[1] = to_queue;
+    end
+    else begin
+      entry_write[2] = to_queue;
+    end
+  end
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : fifo_entry
     rsch_clock_gate u_gate (
       .clk         (clk),
-      .enable      (to_queue && write_pointer == 2'(entry)),
+      .enable      (entry_write[entry]),
       .test_enable (scan_en),
       .gclk        (entry_clk[entry])
     );
@@ -314,28 +388,50 @@ module rsch_ingress (
     .gclk        (head_clk)
   );
 
+  // The pick is one-hot, so the head input is an AND-OR of the four sources
+  always_comb begin
+    head_next = entry_pick == '0 ? incoming : '0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      head_next = head_next | (queue[entry] & {$bits(beat_t){entry_pick[entry]}});
+    end
+  end
+
   always_ff @(posedge head_clk) begin
-    head <= from_queue ? queue[read_pointer] : incoming;
+    head <= head_next;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
-      queue_count <= 2'd0;
+      entry_valid <= '0;
+      pair_older <= 3'd0;
     end
     else begin
       if (head_free) begin
         head_valid <= from_queue || to_head;
       end
-      if (to_queue) begin
-        write_pointer <= write_pointer == 2'd2 ? 2'd0 : write_pointer + 2'd1;
+      entry_valid <= (entry_valid & ~(from_queue ? entry_pick : '0)) | entry_write;
+
+      // a new entry is younger than the others
+      if (entry_write[0]) begin
+        pair_older[0] <= 1'b0;
+        pair_older[1] <= 1'b0;
       end
-      if (from_queue) begin
-        read_pointer <= read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
+      if (entry_write[1]) begin
+        pair_older[0] <= 1'b1;
+        pair_older[2] <= 1'b0;
       end
-      queue_count <= queue_count + 2'(to_queue) - 2'(from_queue);
+      if (entry_write[2]) begin
+        pair_older[1] <= 1'b1;
+        pair_older[2] <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    queue_count = 2'd0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      queue_count = queue_count + 2'(entry_valid[entry]);
     end
   end
 
@@ -353,8 +449,12 @@ module rsch_ingress (
 
   // Ready for two more beats
   // bm_ready is registered, so the beat now on the pins and the one after it may both still
-  // arrive. Both counts assume that every beat in flight is pushed and opens a chunk.
-  assign fifo_used = 3'(head_valid) + 3'(queue_count) + 3'(port_valid);
+  // arrive. Both counts assume that every beat in flight is pushed and opens a chunk. A head
+  // for a bank other than stg_rd_bank is written in this cycle whatever the reader does, so its
+  // place counts as free. That lets one beat wait behind the head without dropping bm_ready,
+  // which gives the head choice a second beat to pick from.
+  assign head_leaves = head_valid && head.bank != stg_rd_bank;
+  assign fifo_used = 3'(head_valid) + 3'(queue_count) + 3'(port_valid) + 3'(ready_q) - 3'(head_leaves);
   assign slots_needed = 7'd2 + 7'(port_valid && first_beat);
 
   always_ff @(posedge clk) begin
@@ -362,7 +462,7 @@ module rsch_ingress (
       ready_q <= 1'b0;
     end
     else begin
-      ready_q <= credits_synced && fifo_used <= 3'd2 && free_count >= slots_needed;
+      ready_q <= credits_synced && fifo_used <= 3'd3 && free_count >= slots_needed;
     end
   end
 
