@@ -46,8 +46,19 @@ module rsch_apb (
     .q   ({ack_sync, in_reset_sync})
   );
 
-  // Tells the clk side that the flag has been seen here
-  assign core_reset_seen = in_reset_sync;
+  // Echo of the flag
+  // It is registered once more, so that a request raised on the flag's old value leaves a pclk
+  // cycle ahead of the echo. The clk side takes the two through separate synchronisers, and it
+  // must see such a request high before it sees the echo, or it would clear the flag and serve
+  // a request that this side ends with pslverr.
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      core_reset_seen <= 1'b0;
+    end
+    else begin
+      core_reset_seen <= in_reset_sync;
+    end
+  end
 
   // Input port registers
   // The address, direction and data registers hold while a request is out, so they serve as
