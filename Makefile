@@ -46,6 +46,7 @@ signoff:
 	  --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	$(MAKE) scan-shift-sim || status=1; \
 	$(MAKE) x-reset-sim || status=1; \
+	$(MAKE) scan-enable-timing || status=1; \
 	$(MAKE) own-checks || status=1; \
 	wait $$views || { status=1; echo "views: failed, see $(BUILD)/logs/views.log"; }; \
 	grep -h '^sdc_readback:\|^compare_views\|^views' $(BUILD)/logs/views.log || true; \

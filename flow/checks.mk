@@ -7,7 +7,7 @@ CHECK_ODB := $(FLOW_BUILD)/$(CHECK_STAGE).odb
 CHECK_FLOORPLAN := $(FLOW_BUILD)/reports/2_1_floorplan.txt
 CHECK_CHAINS := $(FLOW_BUILD)/reports/3_place_scan.txt
 
-.PHONY: own-checks scan-shift-sim x-reset-sim
+.PHONY: own-checks scan-shift-sim x-reset-sim scan-enable-timing
 
 # Every check runs, and the target fails if any of them does
 own-checks:
@@ -29,3 +29,12 @@ scan-shift-sim:
 # Four-state simulation of the stage's netlist: no control output unknown after reset
 x-reset-sim:
 	python3 scripts/x_reset_sim.py --odb $(CHECK_ODB) --work $(FLOW_BUILD)/x_reset
+
+# Shift-mode timing of scan_en on the final stage, one corner a session
+scan-enable-timing:
+	@mkdir -p $(FLOW_BUILD)/logs
+	for corner in slow fast; do \
+	  RSCH_CORNER=$$corner openroad -threads $(THREADS) -no_init -exit flow/rsch/report_scan_enable.tcl \
+	    > $(FLOW_BUILD)/logs/6_final_scan_enable_$$corner.log 2>&1 || exit 1; \
+	  grep '^scan_en ' $(FLOW_BUILD)/logs/6_final_scan_enable_$$corner.log; \
+	done

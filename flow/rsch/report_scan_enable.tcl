@@ -1,0 +1,38 @@
+# RSCH shift-mode timing of scan_en, from its port to every SE pin and clock-gate test enable, at
+# one corner of the final stage
+
+source flow/rsch/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/reports.tcl
+source flow/rsch/corners.tcl
+
+set corner $::env(RSCH_CORNER)
+read_corners $corner
+read_db $build_dir/6_final.odb
+read_spef $build_dir/6_final_$corner.spef
+set sdc_file constraints/rsch_shift.sdc
+set ::clock_tree_built 1
+read_constraints
+
+# Worst path each way, and the endpoints that scan_en reaches
+set port [get_ports $scan_enable_port]
+set endpoints [all_fanout -from $port -endpoints_only -flat]
+if {[llength $endpoints] == 0} {
+  error "scan_en reaches no endpoint"
+}
+set figures {}
+foreach {side label} {max setup min hold} {
+  set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "no $label path from scan_en at the $corner corner"
+  }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  dict set figures scan_enable_${label}_worst_${corner}_ps [format %.1f $slack]
+  puts [format "scan_en %s at %s: worst slack %.1f ps to %s" $label $corner $slack $endpoint]
+  report_checks -from $port -path_delay $side -format full_clock_expanded -digits 1
+}
+dict set figures scan_enable_endpoints [llength $endpoints]
+puts "scan_en endpoints: [llength $endpoints]"
+write_figures 6_final_scan_enable_$corner $figures
