@@ -104,6 +104,7 @@ module rsch_ingress (
   logic [QUEUE_DEPTH-1:0] entry_write;
   logic [2:0]   pair_older;
   logic [1:0]   queue_count;
+  logic [2:0]   read_bank_q;
   logic         incoming_allowed;
   logic         incoming_clear;
   logic [2:0]   incoming_distance;
@@ -310,22 +311,30 @@ module rsch_ingress (
   assign entry_older[2] = {1'b0, pair_older[2], pair_older[1]};
 
   // Head choice
-  // The reader reads bank stg_rd_bank or the next one in the cycle after the head is loaded, so
-  // a beat for any other bank never waits. A beat for bank 7 links its chunk, so it goes only
-  // when every older beat has gone, which keeps the chunk's other beats and the SQ order ahead
-  // of the link. A beat that goes straight from the port register is younger than every entry.
+  // The reader steps at most one bank a cycle, so in the cycle after the head is loaded it reads
+  // read_bank_q (its bank of the cycle before) or one of the next two, and a beat for any other
+  // bank never waits. The choice uses that registered copy, because the reader's bank comes from
+  // the east side and the choice selects every bit of the head. A beat for bank 7 links its
+  // chunk, so it goes only when every older beat has gone, which keeps the chunk's other beats
+  // and the SQ order ahead of the link. A beat that goes straight from the port register is
+  // younger than every entry. The choice treats every valid port beat as pushed, so a dropped beat
+  // costs its cycle, and the tag table stays out of the select path.
+  always_ff @(posedge clk) begin
+    read_bank_q <= stg_rd_bank;
+  end
+
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : entry_choice
     logic [2:0] distance;
-    assign distance = queue[entry].bank - stg_rd_bank;
+    assign distance = queue[entry].bank - read_bank_q;
     assign entry_oldest[entry] = entry_valid[entry] && (entry_valid & entry_older[entry]) == '0;
     assign entry_allowed[entry] = entry_valid[entry] && (queue[entry].bank != 3'd7 || entry_oldest[entry]);
-    assign entry_clear[entry] = distance[2:1] != 2'd0;
+    assign entry_clear[entry] = distance >= 3'd3;
     assign entry_preferred[entry] = entry_allowed[entry] && entry_clear[entry];
   end
 
-  assign incoming_allowed = push && (incoming.bank != 3'd7 || entry_valid == '0);
-  assign incoming_distance = incoming.bank - stg_rd_bank;
-  assign incoming_clear = incoming_distance[2:1] != 2'd0;
+  assign incoming_allowed = port_valid && (incoming.bank != 3'd7 || entry_valid == '0);
+  assign incoming_distance = incoming.bank - read_bank_q;
+  assign incoming_clear = incoming_distance >= 3'd3;
 
   always_comb begin
     entry_pick = '0;
