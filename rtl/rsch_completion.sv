@@ -1,8 +1,8 @@
 // Completion builder. Head, tail, phase and size of each CQ share one word of the CQ state macro,
 // so entry builds, head doorbells and APB accesses all pass one two-stage read-modify-write
 // pipeline, in that priority. Stage 2 forwards its new word to the request behind it when both
-// are for one CQ. Entry addresses and freed entry counts are finished from registers in stage 3,
-// and free counts, kept in flops, take a doorbell's entries in stage 4.
+// are for one CQ. Entry addresses, their header formats and freed entry counts are finished from
+// registers in stage 3, and free counts, kept in flops, take a doorbell's entries in stage 4.
 module rsch_completion #(
   parameter int NUM_SQ = 16
 ) (
@@ -80,7 +80,8 @@ module rsch_completion #(
   localparam int PHASE = CID + 16;
   localparam int STATUS = PHASE + 1;
   localparam int TAG = STATUS + 15;
-  localparam int ENTRY_WIDTH = TAG + 7;
+  localparam int FMT = TAG + 7;
+  localparam int ENTRY_WIDTH = FMT + 1;
 
   logic [15:0]  sq_head_table [NUM_SQ];
   logic [15:0]  sq_head_read;
@@ -138,9 +139,13 @@ module rsch_completion #(
   logic [15:0]  s3_size;
   logic [15:0]  s3_tail;
   logic [63:2]  s3_base;
-  logic [ENTRY_WIDTH-1:DW0] s3_fields;
+  logic [FMT-1:DW0] s3_fields;
   logic [16:0]  address_low;
   logic [63:20] address_high;
+  logic         base_high_zero;
+  logic         base_high_ones;
+  logic         base_middle_ones;
+  logic         address_fmt;
   logic [ENTRY_WIDTH-1:0] s3_job;
   logic [16:0]  difference;
   logic [15:0]  difference_wrapped;
@@ -467,23 +472,33 @@ module rsch_completion #(
     address_high = s3_base[63:20] ^ ({ones[62:20], 1'b1} & {44{address_low[16]}});
   end
 
-  assign s3_job = {s3_fields, address_high, address_low[15:0], s3_base[3:2]};
+  // Entry header format, fmt[0], set for an address at or above 4 GB
+  // The carry into bit 20 decides it, so bits 63:32 of the sum are not waited for.
+  assign base_high_zero = s3_base[63:32] == 32'd0;
+  assign base_high_ones = s3_base[63:32] == 32'hFFFF_FFFF;
+  assign base_middle_ones = s3_base[31:20] == 12'hFFF;
+  assign address_fmt = address_low[16] && base_middle_ones ? !base_high_ones : !base_high_zero;
 
+  assign s3_job = {address_fmt, s3_fields, address_high, address_low[15:0], s3_base[3:2]};
+
+  // verilator lint_off PINCONNECTEMPTY
   rsch_tlp_job_queue #(
     .WIDTH (ENTRY_WIDTH)
   ) u_entry_fifo (
-    .clk        (clk),
-    .rst        (rst),
-    .push       (s3_entry),
-    .push_data  (s3_job),
-    .pop        (entry_pop),
-    .head_valid (fifo_valid),
-    .head_data  (fifo_head)
+    .clk              (clk),
+    .rst              (rst),
+    .push             (s3_entry),
+    .push_data        (s3_job),
+    .pop              (entry_pop),
+    .head_valid       (fifo_valid),
+    .head_data        (fifo_head),
+    .popped_head_data ()
   );
+  // verilator lint_on PINCONNECTEMPTY
 
   assign entry_valid = fifo_valid;
   assign entry_tag = fifo_head[TAG +: 7];
-  assign entry_beat[31:0] = {3'b011, 5'b00000, 14'd0, 10'd4};
+  assign entry_beat[31:0] = {2'b01, fifo_head[FMT], 5'b00000, 14'd0, 10'd4};
   assign entry_beat[63:32] = {req_id, 8'h00, 4'hF, 4'hF};
   assign entry_beat[95:64] = fifo_head[ADDRESS + 30 +: 32];
   assign entry_beat[127:96] = {fifo_head[ADDRESS +: 30], 2'd0};

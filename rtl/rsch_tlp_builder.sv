@@ -1,6 +1,7 @@
 // TLP builder. Every grant runs through a fixed pipeline that reads the chunk's descriptor, its
 // tag's context and both page pointers a 4 KB split may need, then forms the host addresses,
-// split lengths and credits of its one or two memory writes and queues them as a job. The
+// header formats, split lengths and credits of its one or two memory writes and queues them as a
+// job. A write below 4 GB gets a 3DW header and one at or above it a 4DW header. The
 // staging reader fetches the chunk's beats ahead of time and the sender turns jobs, staged beats
 // and completion entries into east beats. A command's last chunk also asks the completion builder
 // for its entry, which the sender sends behind that chunk's last write.
@@ -86,9 +87,12 @@ module rsch_tlp_builder (
 );
 
   // Job fields, packed for the job queue
-  localparam int ADDRESS1 = 0;
-  localparam int ADDRESS2 = ADDRESS1 + 62;
-  localparam int LENGTH1 = ADDRESS2 + 52;
+  // Header dwords 2 and 3 hold the address as it goes out, bits 31:2 in dword 2 of a 3DW header.
+  localparam int HEAD1_DW2 = 0;
+  localparam int HEAD1_DW3 = HEAD1_DW2 + 32;
+  localparam int HEAD2_DW2 = HEAD1_DW3 + 30;
+  localparam int HEAD2_DW3 = HEAD2_DW2 + 32;
+  localparam int LENGTH1 = HEAD2_DW3 + 20;
   localparam int LENGTH2 = LENGTH1 + 7;
   localparam int CREDITS1 = LENGTH2 + 6;
   localparam int CREDITS2 = CREDITS1 + 5;
@@ -99,7 +103,9 @@ module rsch_tlp_builder (
   localparam int SINGLE1 = SPLIT + 1;
   localparam int COMMAND_LAST = SINGLE1 + 1;
   localparam int ATTR = COMMAND_LAST + 1;
-  localparam int JOB_WIDTH = ATTR + 2;
+  localparam int FMT1 = ATTR + 2;
+  localparam int FMT2 = FMT1 + 1;
+  localparam int JOB_WIDTH = FMT2 + 1;
 
   // Descriptor out, context read (cycle 6)
   logic         s6_valid;
@@ -157,6 +163,8 @@ module rsch_tlp_builder (
   logic [5:0]   s9_split_dword;
   logic [6:0]   length1;
   logic [5:0]   length2;
+  logic         fmt1;
+  logic         fmt2;
 
   // Job assembled (cycle 10)
   logic         s10_valid;
@@ -165,6 +173,11 @@ module rsch_tlp_builder (
   logic         job_valid;
   logic [JOB_WIDTH-1:0] job;
   logic         job_pop;
+
+  // Only the header format of the next job is read
+  // verilator lint_off UNUSEDSIGNAL
+  logic [JOB_WIDTH-1:0] job_popped;
+  // verilator lint_on UNUSEDSIGNAL
 
   logic [7:0]   page_ce;
   logic [7:0]   page_we;
@@ -401,9 +414,13 @@ module rsch_tlp_builder (
     end
   end
 
-  // Lengths, credits and last dwords (cycle 9)
+  // Lengths, header formats, credits and last dwords (cycle 9)
+  // fmt[0] is set for a 4DW header, which an address with any of bits 63:32 set needs. A TLP
+  // that ends in its header beat holds up to 4 payload dwords behind a 4DW header, 5 behind a 3DW one.
   assign length1 = s9_split ? {1'b0, s9_split_dword} : 7'd64;
   assign length2 = 6'd0 - s9_split_dword;
+  assign fmt1 = s9_address1[63:32] != 32'd0;
+  assign fmt2 = s9_address2[63:32] != 32'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -416,19 +433,23 @@ module rsch_tlp_builder (
 
   always_ff @(posedge clk) begin
     if (s9_valid) begin
-      s10_job[ADDRESS1 +: 62] <= s9_address1;
-      s10_job[ADDRESS2 +: 52] <= s9_address2;
+      s10_job[HEAD1_DW2 +: 32] <= fmt1 ? s9_address1[63:32] : {s9_address1[31:2], 2'b00};
+      s10_job[HEAD1_DW3 +: 30] <= s9_address1[31:2];
+      s10_job[HEAD2_DW2 +: 32] <= fmt2 ? s9_address2[63:32] : {s9_address2[31:12], 12'h000};
+      s10_job[HEAD2_DW3 +: 20] <= s9_address2[31:12];
       s10_job[LENGTH1 +: 7] <= length1;
       s10_job[LENGTH2 +: 6] <= length2;
       s10_job[CREDITS1 +: 5] <= 5'((length1 + 7'd3) >> 2);
       s10_job[CREDITS2 +: 5] <= 5'(({1'b0, length2} + 7'd3) >> 2);
-      s10_job[LAST_DW1 +: 3] <= length1[2:0] + 3'd3;
-      s10_job[LAST_DW2 +: 3] <= length2[2:0] + 3'd3;
+      s10_job[LAST_DW1 +: 3] <= length1[2:0] + (fmt1 ? 3'd3 : 3'd2);
+      s10_job[LAST_DW2 +: 3] <= length2[2:0] + (fmt2 ? 3'd3 : 3'd2);
       s10_job[SPLIT_DWORD +: 6] <= s9_split_dword;
       s10_job[SPLIT] <= s9_split;
-      s10_job[SINGLE1] <= s9_split && s9_split_dword <= 6'd4;
+      s10_job[SINGLE1] <= s9_split && s9_split_dword <= (fmt1 ? 6'd4 : 6'd5);
       s10_job[COMMAND_LAST] <= s9_last;
       s10_job[ATTR +: 2] <= s9_attr;
+      s10_job[FMT1] <= fmt1;
+      s10_job[FMT2] <= fmt2;
     end
   end
 
@@ -436,13 +457,14 @@ module rsch_tlp_builder (
   rsch_tlp_job_queue #(
     .WIDTH (JOB_WIDTH)
   ) u_job_queue (
-    .clk        (clk),
-    .rst        (rst),
-    .push       (s10_valid),
-    .push_data  (s10_job),
-    .pop        (job_pop),
-    .head_valid (job_valid),
-    .head_data  (job)
+    .clk              (clk),
+    .rst              (rst),
+    .push             (s10_valid),
+    .push_data        (s10_job),
+    .pop              (job_pop),
+    .head_valid       (job_valid),
+    .head_data        (job),
+    .popped_head_data (job_popped)
   );
 
   // Staging reads
@@ -473,8 +495,10 @@ module rsch_tlp_builder (
     .scan_en          (scan_en),
     .req_id           (req_id),
     .job_valid        (job_valid),
-    .job_address1     (job[ADDRESS1 +: 62]),
-    .job_address2     (job[ADDRESS2 +: 52]),
+    .job_head1_dw2    (job[HEAD1_DW2 +: 32]),
+    .job_head1_dw3    (job[HEAD1_DW3 +: 30]),
+    .job_head2_dw2    (job[HEAD2_DW2 +: 32]),
+    .job_head2_dw3    (job[HEAD2_DW3 +: 20]),
     .job_length1      (job[LENGTH1 +: 7]),
     .job_length2      (job[LENGTH2 +: 6]),
     .job_credits1     (job[CREDITS1 +: 5]),
@@ -486,7 +510,11 @@ module rsch_tlp_builder (
     .job_split_dword  (job[SPLIT_DWORD +: 6]),
     .job_command_last (job[COMMAND_LAST]),
     .job_attr         (job[ATTR +: 2]),
+    .job_fmt1         (job[FMT1]),
+    .job_fmt2         (job[FMT2]),
     .job_pop          (job_pop),
+    .job_popped_fmt1  (job_popped[FMT1]),
+    .job_push_fmt1    (s10_job[FMT1]),
     .buffer_count     (buffer_count),
     .buffer_beat0     (buffer_beat0),
     .buffer_beat1     (buffer_beat1),

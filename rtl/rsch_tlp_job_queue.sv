@@ -8,7 +8,8 @@ module rsch_tlp_job_queue #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic             head_valid,
-  output logic [WIDTH-1:0] head_data
+  output logic [WIDTH-1:0] head_data,
+  output logic [WIDTH-1:0] popped_head_data
 );
 
   localparam int DEPTH = 4;
@@ -20,6 +21,9 @@ module rsch_tlp_job_queue #(
 
   assign head_valid = valid[0];
   assign head_data = data[0];
+
+  // Head after a pop, from entry 1 or from the data pushed in the same cycle
+  assign popped_head_data = valid[1] ? data[1] : push_data;
 
   // Entries after a pop
   // The valid bits stay a thermometer code, so a push goes to the first free entry.

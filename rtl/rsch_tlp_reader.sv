@@ -37,17 +37,20 @@ module rsch_tlp_reader (
   logic [2:0]   write_index;
 
   // Slots in grant order
+  // verilator lint_off PINCONNECTEMPTY
   rsch_tlp_job_queue #(
     .WIDTH (6)
   ) u_slot_queue (
-    .clk        (clk),
-    .rst        (rst),
-    .push       (grant_valid),
-    .push_data  (grant_slot),
-    .pop        (chunk_read),
-    .head_valid (slot_valid),
-    .head_data  (slot_head)
+    .clk              (clk),
+    .rst              (rst),
+    .push             (grant_valid),
+    .push_data        (grant_slot),
+    .pop              (chunk_read),
+    .head_valid       (slot_valid),
+    .head_data        (slot_head),
+    .popped_head_data ()
   );
+  // verilator lint_on PINCONNECTEMPTY
 
   // Bank reads
   // A buffer entry freed by a body beat in this cycle is reused at once. Pops of header beats

@@ -2,8 +2,10 @@
 // beat of a chunk's first TLP, its body beats, the second TLP of a split, and the completion
 // entry after a command's last chunk. The description of the next beat, including one-hot
 // selects for every output dword, is registered ahead, so the header and realignment mux into the
-// east port register is a single AND-OR level. A header beat is loaded only in the cycle the
-// credit unit passes its check, and any beat only when the registered tlp_ready allows it.
+// east port register is a single AND-OR level. Those selects depend on the header format, 3DW or
+// 4DW, of the job or entry to be sent, so while a first header or an entry waits they are formed
+// again every cycle. A header beat is loaded only in the cycle the credit unit passes its check,
+// and any beat only when the registered tlp_ready allows it.
 module rsch_tlp_sender (
   input  logic         clk,
   input  logic         rst,
@@ -12,8 +14,10 @@ module rsch_tlp_sender (
   input  logic [15:0]  req_id,
 
   input  logic         job_valid,
-  input  logic [63:2]  job_address1,
-  input  logic [63:12] job_address2,
+  input  logic [31:0]  job_head1_dw2,
+  input  logic [31:2]  job_head1_dw3,
+  input  logic [31:0]  job_head2_dw2,
+  input  logic [31:12] job_head2_dw3,
   input  logic [6:0]   job_length1,
   input  logic [5:0]   job_length2,
   input  logic [4:0]   job_credits1,
@@ -25,7 +29,11 @@ module rsch_tlp_sender (
   input  logic [5:0]   job_split_dword,
   input  logic         job_command_last,
   input  logic [1:0]   job_attr,
+  input  logic         job_fmt1,
+  input  logic         job_fmt2,
   output logic         job_pop,
+  input  logic         job_popped_fmt1,
+  input  logic         job_push_fmt1,
 
   input  logic [2:0]   buffer_count,
   input  logic [255:0] buffer_beat0,
@@ -83,16 +91,36 @@ module rsch_tlp_sender (
   logic [2:0]  next_info;
 
   // One-hot source selects of the east port register, per output dword
+  // The header selects cover dwords 0 to 2, and dword 3 of a 4DW header. entry_beat holds the
+  // entry in the 4DW layout, so a 3DW entry takes its dwords 3 to 7 one dword lower.
   logic        select_head1;
+  logic        select_head1_dw3;
   logic        select_head2;
+  logic        select_head2_dw3;
   logic        select_entry;
+  logic        select_entry_4dw;
+  logic        select_entry_3dw;
   logic [7:0]  select_beat0 [8];
   logic [7:0]  select_beat1 [8];
   logic        next_select_head1;
+  logic        next_select_head1_dw3;
   logic        next_select_head2;
+  logic        next_select_head2_dw3;
   logic        next_select_entry;
+  logic        next_select_entry_4dw;
+  logic        next_select_entry_3dw;
   logic [7:0]  next_select_beat0 [8];
   logic [7:0]  next_select_beat1 [8];
+  logic        hold_select_head1_dw3;
+  logic        hold_select_entry_4dw;
+  logic        hold_select_entry_3dw;
+  logic [7:0]  hold_select_beat0 [8];
+
+  // Header formats, fmt[0], of the next job at the queue head and of the entry
+  logic        head_fmt_hold;
+  logic        head_fmt_next;
+  logic        entry_fmt;
+  logic        entry_valid_q;
 
   logic        ready_q;
   logic        header_kind;
@@ -110,6 +138,8 @@ module rsch_tlp_sender (
 
   // Whether a beat needs buffer entry 1, frees entry 0 and ends its TLP
   // The beat carries chunk dwords window - 4 to window + 3, a header beat those from the first on.
+  // The first dword of a TLP is in dword 3 or 4 of its header beat, so window is first + 1 behind
+  // a 3DW header and first behind a 4DW header.
   function automatic logic [2:0] beat_info(input logic [6:0] first_dword,
                                            input logic [6:0] last_dword,
                                            input logic [6:0] window_dword,
@@ -123,6 +153,11 @@ module rsch_tlp_sender (
     beat_info[2] = high >> 3 != low >> 3;
     beat_info[1] = high_next >> 3 != low >> 3;
     beat_info[0] = window_dword + 7'd3 >= last_dword;
+  endfunction
+
+  // One-hot source of an output dword: dwords 0 to 7 of buffer entry 0, then 8 to 15 of entry 1
+  function automatic logic [15:0] payload_select(input logic [3:0] index);
+    payload_select = 16'd1 << index;
   endfunction
 
   // East ready register
@@ -141,7 +176,7 @@ module rsch_tlp_sender (
   always_comb begin
     case (kind)
       KIND_HEAD1: available = job_valid && buffer_count != 3'd0;
-      KIND_ENTRY: available = entry_valid;
+      KIND_ENTRY: available = entry_valid && entry_valid_q;
       default: available = buffer_count != 3'd0 && (!need_beat1 || buffer_count >= 3'd2);
     endcase
   end
@@ -170,7 +205,7 @@ module rsch_tlp_sender (
   always_comb begin
     case (kind)
       KIND_HEAD1: beat_last_dw = job_last_dw1;
-      KIND_ENTRY: beat_last_dw = 3'd7;
+      KIND_ENTRY: beat_last_dw = {2'b11, entry_fmt};
       default: beat_last_dw = last_dw;
     endcase
   end
@@ -201,8 +236,8 @@ module rsch_tlp_sender (
         next_kind = KIND_BODY;
         next_start = 7'd0;
         next_last = job_split ? {1'b0, job_split_dword} - 7'd1 : 7'd63;
-        next_window = 7'd8;
-        next_rotate = 3'd4;
+        next_window = job_fmt1 ? 7'd8 : 7'd9;
+        next_rotate = job_fmt1 ? 3'd4 : 3'd5;
         next_last_dw = job_last_dw1;
         next_split_first = job_split;
       end
@@ -225,8 +260,8 @@ module rsch_tlp_sender (
       next_kind = KIND_HEAD2;
       next_start = {1'b0, job_split_dword};
       next_last = 7'd63;
-      next_window = {1'b0, job_split_dword};
-      next_rotate = job_split_dword[2:0] + 3'd4;
+      next_window = {1'b0, job_split_dword} + {6'd0, !job_fmt2};
+      next_rotate = job_split_dword[2:0] + (job_fmt2 ? 3'd4 : 3'd5);
       next_last_dw = job_last_dw2;
       next_split_first = 1'b0;
     end
@@ -234,30 +269,64 @@ module rsch_tlp_sender (
 
   assign next_info = beat_info(next_start, next_last, next_window, next_kind == KIND_HEAD2);
 
+  // Header formats
+  // A second TLP's header beat pops its job, so the job behind it, or the one pushed now, comes
+  // to the head. The entry format is fmt[0] of the entry header.
+  assign head_fmt_hold = job_valid ? job_fmt1 : job_push_fmt1;
+  assign head_fmt_next = kind == KIND_HEAD2 ? job_popped_fmt1 : head_fmt_hold;
+  assign entry_fmt = entry_beat[29];
+
   // Next selects
-  // A header beat of a TLP starting in the lower half of a staged beat takes its four payload
-  // dwords from entry 0 alone. Every other beat takes dwords rotate to 7 of entry 0, then entry 1.
+  // Output dword q of a body beat takes dword rotate + q of entries 0 and 1. A header beat has its
+  // TLP's first dword in dword 3 or 4, and takes its payload from entry 0 on.
   always_comb begin
-    logic       header_next;
-    logic [2:0] shift;
-    logic [3:0] sum;
-    header_next = next_kind == KIND_HEAD1 || next_kind == KIND_HEAD2;
-    shift = next_kind == KIND_HEAD1 ? 3'd4 : next_rotate;
+    logic        next_fmt;
+    logic [2:0]  next_first;
+    logic [15:0] source;
+    next_fmt = next_kind == KIND_HEAD1 ? head_fmt_next : job_fmt2;
+    next_first = next_kind == KIND_HEAD1 ? 3'd0 : job_split_dword[2:0];
     next_select_head1 = next_kind == KIND_HEAD1;
+    next_select_head1_dw3 = next_kind == KIND_HEAD1 && head_fmt_next;
     next_select_head2 = next_kind == KIND_HEAD2;
+    next_select_head2_dw3 = next_kind == KIND_HEAD2 && job_fmt2;
     next_select_entry = next_kind == KIND_ENTRY;
+    next_select_entry_4dw = next_kind == KIND_ENTRY && entry_fmt;
+    next_select_entry_3dw = next_kind == KIND_ENTRY && !entry_fmt;
     for (int q = 0; q < 8; q++) begin
-      next_select_beat0[q] = 8'd0;
-      next_select_beat1[q] = 8'd0;
-      sum = 4'(q) + {1'b0, shift};
-      if (next_kind == KIND_BODY || (header_next && q >= 4)) begin
-        if (sum[3] && !(header_next && shift[2])) begin
-          next_select_beat1[q][sum[2:0]] = 1'b1;
-        end
-        else begin
-          next_select_beat0[q][sum[2:0]] = 1'b1;
+      source = 16'd0;
+      if (next_kind == KIND_BODY) begin
+        source = payload_select(4'(q) + {1'b0, next_rotate});
+      end
+      else if (next_kind != KIND_ENTRY && (q >= 4 || (q == 3 && !next_fmt))) begin
+        source = payload_select(4'(q) + {1'b0, next_first} - (next_fmt ? 4'd4 : 4'd3));
+      end
+      next_select_beat0[q] = source[7:0];
+      next_select_beat1[q] = source[15:8];
+    end
+  end
+
+  // Held selects
+  // A waiting first header takes the format of the job at the head in the next cycle, and a waiting
+  // entry that of the entry at the head.
+  always_comb begin
+    hold_select_head1_dw3 = select_head1_dw3;
+    hold_select_entry_4dw = select_entry_4dw;
+    hold_select_entry_3dw = select_entry_3dw;
+    for (int q = 0; q < 8; q++) begin
+      hold_select_beat0[q] = select_beat0[q];
+    end
+    if (kind == KIND_HEAD1) begin
+      hold_select_head1_dw3 = head_fmt_hold;
+      for (int q = 0; q < 8; q++) begin
+        hold_select_beat0[q] = 8'd0;
+        if (q >= 4 || (q == 3 && !head_fmt_hold)) begin
+          hold_select_beat0[q] = 8'd1 << (3'(q) - (head_fmt_hold ? 3'd4 : 3'd3));
         end
       end
+    end
+    if (kind == KIND_ENTRY) begin
+      hold_select_entry_4dw = entry_fmt;
+      hold_select_entry_3dw = !entry_fmt;
     end
   end
 
@@ -266,8 +335,12 @@ module rsch_tlp_sender (
     if (rst) begin
       kind <= KIND_HEAD1;
       select_head1 <= 1'b1;
+      select_head1_dw3 <= 1'b1;
       select_head2 <= 1'b0;
+      select_head2_dw3 <= 1'b0;
       select_entry <= 1'b0;
+      select_entry_4dw <= 1'b0;
+      select_entry_3dw <= 1'b0;
       for (int q = 0; q < 8; q++) begin
         select_beat0[q] <= q >= 4 ? 8'd1 << ((q + 4) % 8) : 8'd0;
         select_beat1[q] <= 8'd0;
@@ -276,12 +349,34 @@ module rsch_tlp_sender (
     else if (load) begin
       kind <= next_kind;
       select_head1 <= next_select_head1;
+      select_head1_dw3 <= next_select_head1_dw3;
       select_head2 <= next_select_head2;
+      select_head2_dw3 <= next_select_head2_dw3;
       select_entry <= next_select_entry;
+      select_entry_4dw <= next_select_entry_4dw;
+      select_entry_3dw <= next_select_entry_3dw;
       for (int q = 0; q < 8; q++) begin
         select_beat0[q] <= next_select_beat0[q];
         select_beat1[q] <= next_select_beat1[q];
       end
+    end
+    else begin
+      select_head1_dw3 <= hold_select_head1_dw3;
+      select_entry_4dw <= hold_select_entry_4dw;
+      select_entry_3dw <= hold_select_entry_3dw;
+      for (int q = 0; q < 8; q++) begin
+        select_beat0[q] <= hold_select_beat0[q];
+      end
+    end
+  end
+
+  // Entry selects follow the entry at the head a cycle late
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid_q <= 1'b0;
+    end
+    else begin
+      entry_valid_q <= entry_valid;
     end
   end
 
@@ -301,22 +396,34 @@ module rsch_tlp_sender (
   end
 
   // Header dwords
-  assign head1[0] = {3'b011, 5'b00000, 10'd0, job_attr, 2'd0, 3'd0, job_length1};
+  assign head1[0] = {2'b01, job_fmt1, 5'b00000, 10'd0, job_attr, 2'd0, 3'd0, job_length1};
   assign head1[1] = {req_id, 8'h00, job_length1 == 7'd1 ? 4'h0 : 4'hF, 4'hF};
-  assign head1[2] = job_address1[63:32];
-  assign head1[3] = {job_address1[31:2], 2'b00};
-  assign head2[0] = {3'b011, 5'b00000, 10'd0, job_attr, 2'd0, 4'd0, job_length2};
+  assign head1[2] = job_head1_dw2;
+  assign head1[3] = {job_head1_dw3, 2'b00};
+  assign head2[0] = {2'b01, job_fmt2, 5'b00000, 10'd0, job_attr, 2'd0, 4'd0, job_length2};
   assign head2[1] = {req_id, 8'h00, job_length2 == 6'd1 ? 4'h0 : 4'hF, 4'hF};
-  assign head2[2] = job_address2[63:32];
-  assign head2[3] = {job_address2[31:12], 12'h000};
+  assign head2[2] = job_head2_dw2;
+  assign head2[3] = {job_head2_dw3, 12'h000};
 
   // Header and realignment mux
   always_comb begin
     for (int q = 0; q < 8; q++) begin
-      out_dword[q] = {32{select_entry}} & entry_beat[32*q +: 32];
-      if (q < 4) begin
-        out_dword[q] = out_dword[q] | ({32{select_head1}} & head1[q < 4 ? q : 0]);
-        out_dword[q] = out_dword[q] | ({32{select_head2}} & head2[q < 4 ? q : 0]);
+      if (q < 2) begin
+        out_dword[q] = {32{select_entry}} & entry_beat[32*q +: 32];
+      end
+      else begin
+        out_dword[q] = {32{select_entry_4dw}} & entry_beat[32*q +: 32];
+      end
+      if (q >= 2 && q < 7) begin
+        out_dword[q] = out_dword[q] | ({32{select_entry_3dw}} & entry_beat[32*(q < 7 ? q + 1 : 7) +: 32]);
+      end
+      if (q < 3) begin
+        out_dword[q] = out_dword[q] | ({32{select_head1}} & head1[q < 3 ? q : 0]);
+        out_dword[q] = out_dword[q] | ({32{select_head2}} & head2[q < 3 ? q : 0]);
+      end
+      if (q == 3) begin
+        out_dword[q] = out_dword[q] | ({32{select_head1_dw3}} & head1[3]);
+        out_dword[q] = out_dword[q] | ({32{select_head2_dw3}} & head2[3]);
       end
       for (int j = 0; j < 8; j++) begin
         out_dword[q] = out_dword[q] | ({32{select_beat0[q][j]}} & buffer_beat0[32*j +: 32]);
