@@ -204,6 +204,7 @@ module rsch_tb;
   bit dead_page [longint];
   logic [31:0] host_memory [longint];
   int entry_cycles [$];
+  int entry_chunks [$];
   int entries_total = 0;
 
   // Buffer manager
@@ -211,6 +212,9 @@ module rsch_tb;
   int bm_gap_percent = 0;
   int bm_open_limit = 32;
   int bm_chunk_gate = -1;
+  int bm_window = 0;
+  bit bm_keep_offer = 1'b0;
+  int bm_offer_uid = -1;
   bit bm_hold = 1'b0;
   int bm_list [$];
   int bm_next = 0;
@@ -424,6 +428,7 @@ module rsch_tb;
     page_owner.delete();
     host_memory.delete();
     bm_list.delete();
+    bm_offer_uid = -1;
     open_chunks = 0;
     cmd_queue.delete();
     held_doorbells.delete();
@@ -1106,6 +1111,7 @@ module rsch_tb;
     end
     cq_outstanding[c]--;
     entry_cycles.push_back(cycle);
+    entry_chunks.push_back(chunks_out);
     entries_total++;
     done_due_cycle.push_back(cycle + 1);
     done_due_tag.push_back(cmd.tag);
@@ -1330,8 +1336,14 @@ module rsch_tb;
       end
       return -1;
     end
+    if (bm_window > 0 && count > bm_window) begin
+      count = bm_window;
+    end
     for (int j = 0; j < count; j++) begin
       if (beat_allowed(commands[bm_list[j]])) begin
+        if (bm_list[j] == bm_offer_uid) begin
+          return j;
+        end
         candidates.push_back(j);
       end
     end
@@ -1377,8 +1389,10 @@ module rsch_tb;
       bm_data[32 * k +: 32] = pattern_dword(c.uid, 32 * b + 4 * k);
     end
     if (!bm_ready) begin
+      bm_offer_uid = bm_keep_offer ? c.uid : -1;
       return;
     end
+    bm_offer_uid = -1;
 
     // beat taken
     last_activity = cycle;

@@ -588,28 +588,48 @@
       partner_delay_max = delay_max;
     endfunction
 
-    // Sustained 4 KB reads, page-aligned buffers, tlp_ready held high
+    // Sustained 4 KB reads, page-aligned buffers, tlp_ready held high. Six commands send at once,
+    // and every cycle the west port offers a beat of one of them at random, held until taken.
     static task test_workload();
+      int sq_count;
+      int chunks;
       int first;
       int last;
       int per_read;
-      partner_auto(64, 1024, 8, 24);
+      partner_auto(400, 12000, 4, 20);
       link_init(int'(random32()), int'(random32()));
       functional_start();
-      configure(4, 2, 64, 64, 4, 4);
+      set_requester_id(16'(random32()));
+      used_sq.delete();
+      used_cq.delete();
+      for (int c = 0; c < 4; c++) begin
+        set_cq(c, 4096);
+        used_cq.push_back(c);
+      end
+      sq_count = random_range(1, 4);
+      for (int s = 0; s < sq_count; s++) begin
+        set_sq(s, random_range(1, 15), s % 4);
+        used_sq.push_back(s);
+      end
+      set_enable(1'b1);
       random_attributes(0);
       apb_sync();
-      consume_delay_min = 4;
-      consume_delay_max = 30;
-      bm_mode = 0;
-      generator_live = 12;
+      consume_delay_min = 1;
+      consume_delay_max = 20;
+      bm_mode = 1;
+      bm_window = 6;
+      bm_keep_offer = 1'b1;
+      generator_live = 24;
       generator_chunks_min = 16;
       generator_chunks_max = 16;
       generator_offset_mode = 0;
-      run_generator(40, 20000, "workload");
-      first = entry_cycles[7];
-      last = entry_cycles[39];
-      per_read = (last - first + 31) / 32;
+      run_generator(90, 30000, "workload");
+      first = entry_cycles[19];
+      last = entry_cycles[79];
+      chunks = entry_chunks[79] - entry_chunks[19];
+      per_read = ((last - first) * 16 + chunks - 1) / chunks;
+      $display("workload: %0d SQs, %0d chunks in %0d cycles between the 20th and 80th entry", sq_count, chunks,
+               last - first);
       $display("FIGURE cycles_per_read %0d", per_read);
       if (per_read > 146) begin
         fail($sformatf("workload: %0d cycles per 4 KB read, the limit is 146", per_read));
