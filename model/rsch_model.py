@@ -16,6 +16,8 @@ CHUNK_BYTES = 256
 BEAT_BYTES = 32
 BEATS_PER_CHUNK = 8
 FULL_TLP_DATA_CREDITS = 16
+FMT_3DW_DATA = 0b010
+FMT_4DW_DATA = 0b011
 HEADER_WIDTH = 12
 DATA_WIDTH = 16
 
@@ -63,8 +65,12 @@ class Tlp:
         return self.dwords[0] & 0x3FF or 1024
 
     @property
+    def header_dwords(self):
+        return 3 if self.dwords[0] >> 29 == FMT_3DW_DATA else 4
+
+    @property
     def payload(self):
-        return self.dwords[4:]
+        return self.dwords[self.header_dwords:]
 
     def header_fields(self):
         header = self.dwords
@@ -79,7 +85,8 @@ class Tlp:
             "tlp_tag": (header[1] >> 8) & 0xFF,
             "last_be": (header[1] >> 4) & 0xF,
             "first_be": header[1] & 0xF,
-            "address": (header[2] << 32) | (header[3] & 0xFFFFFFFC),
+            "address": (header[2] & 0xFFFFFFFC if self.header_dwords == 3
+                        else (header[2] << 32) | (header[3] & 0xFFFFFFFC)),
         }
 
     def beats(self):
@@ -117,14 +124,18 @@ class Retire:
 
 
 def write_header(length, address, requester_id, attr=0):
-    """4DW memory-write header; attr is {Attr[1] Relaxed Ordering, Attr[0] No Snoop}."""
+    """Memory-write header, 3DW below 4 GB and 4DW at or above it (PCI Express Base Specification,
+    2.2.4.1); attr is {Attr[1] Relaxed Ordering, Attr[0] No Snoop}."""
     last_be = 0x0 if length == 1 else 0xF
-    return [
-        (0b011 << 29) | (0b00000 << 24) | ((attr & 0x3) << 12) | (length & 0x3FF),
+    below = address >> 32 == 0
+    header = [
+        ((FMT_3DW_DATA if below else FMT_4DW_DATA) << 29) | (0b00000 << 24) | ((attr & 0x3) << 12)
+        | (length & 0x3FF),
         (requester_id << 16) | (0 << 8) | (last_be << 4) | 0xF,
-        (address >> 32) & 0xFFFFFFFF,
-        address & 0xFFFFFFFC,
     ]
+    if below:
+        return header + [address & 0xFFFFFFFC]
+    return header + [(address >> 32) & 0xFFFFFFFF, address & 0xFFFFFFFC]
 
 
 @dataclass
@@ -427,7 +438,7 @@ class Rsch:
         context = self.contexts[chunk.tag]
         cq = self.cqs[cq_index]
         slot, phase = cq.advance_tail()
-        address = cq.base + 16 * slot
+        address = (cq.base + 16 * slot) % (1 << 64)
         entry = [
             context.dw0,
             0,

@@ -169,6 +169,8 @@ module rsch_tb;
   int sq_weight [64];
   int sq_cq [64];
   logic [63:0] cq_base [64];
+  int cq_crossing = -1;
+  int cq_setups = 0;
   int cq_entries [64];
 
   // Queue attributes in header order: [1] Relaxed Ordering (DW0 bit 13), [0] No Snoop (bit 12)
@@ -201,6 +203,8 @@ module rsch_tb;
   int tag_pool [$];
   bit tag_lifo = 1'b0;
   int page_owner [longint];
+  logic [63:0] page_requests [$];
+  int page_low_percent = 50;
   bit dead_page [longint];
   logic [31:0] host_memory [longint];
   int entry_cycles [$];
@@ -304,6 +308,11 @@ module rsch_tb;
   int tlp_beat_count = 0;
   int tlp_start_cycle = 0;
   logic [31:0] tlp_words [80];
+  int tlp_header = 4;
+  int format_count [2][2];
+  int split_formats_mixed = 0;
+  int one_dword_writes [2];
+  logic [63:0] first_part_address = '0;
   int done_due_cycle [$];
   int done_due_tag [$];
   int data_tlps = 0;
@@ -386,6 +395,7 @@ module rsch_tb;
   // Tag pool and mirrors back to reset values
   function automatic void clear_configuration();
     requester_id = '0;
+    cq_crossing = -1;
     enabled = 1'b0;
     attr_enable = '0;
     for (int s = 0; s < 64; s++) begin
@@ -457,14 +467,23 @@ module rsch_tb;
   endfunction
 
   // Host pages
+  // Pages below 4 GB lie under 2 GB, since CQs below 4 GB take the range from 2 GB up
   function automatic logic [63:0] new_page();
     logic [63:0] address;
+    if (page_requests.size() > 0) begin
+      return page_requests.pop_front();
+    end
     do begin
-      address[63] = 1'b0;
-      address[62:32] = random32();
+      address[63:32] = {1'b0, 31'(random32())};
       address[31:12] = random32();
       address[11:0] = '0;
-      if (chance(10)) begin
+      if (chance(page_low_percent)) begin
+        address[63:31] = '0;
+      end
+      else if (address[63:33] == 0) begin
+        address[33] = 1'b1;
+      end
+      else if (chance(10)) begin
         address[31:12] = '1;
       end
     end while (page_owner.exists(longint'(address >> 12)) || dead_page.exists(longint'(address >> 12)));
@@ -1025,16 +1044,7 @@ module rsch_tb;
     tb_command cmd;
     logic [31:0] entry [4];
     logic [63:0] offset;
-    c = -1;
-    for (int q = 0; q < 64; q++) begin
-      if (cq_entries[q] > 0 && address >= cq_base[q] && address < cq_base[q] + 64'(16 * cq_entries[q])) begin
-        c = q;
-      end
-    end
-    if (c < 0) begin
-      fail($sformatf("east: write to %h, neither a command buffer nor a CQ", address));
-      return;
-    end
+    c = cq_of(address);
     if (tlp_length != 4) begin
       fail($sformatf("east: entry TLP to CQ %0d with length %0d", c, tlp_length));
     end
@@ -1049,7 +1059,7 @@ module rsch_tb;
                      c, occupancy, cq_entries[c], cq_head_rsch[c]));
     end
     for (int k = 0; k < 4; k++) begin
-      entry[k] = tlp_words[4 + k];
+      entry[k] = tlp_words[tlp_header + k];
     end
     cid = int'(entry[3][15:0]);
     if (!cid_owner.exists(cid)) begin
@@ -1159,6 +1169,9 @@ module rsch_tb;
     split = chunk_offset + 256 > 4096;
     first_length = split ? (4096 - chunk_offset) / 4 : 64;
     data_tlps++;
+    if (tlp_length == 1) begin
+      one_dword_writes[address[63:32] == 0]++;
+    end
 
     if (chunk_byte == 0) begin
       if (tlp_length != first_length) begin
@@ -1187,6 +1200,7 @@ module rsch_tb;
       end
       if (split) begin
         c.east_second = 1'b1;
+        first_part_address = address;
       end
       else begin
         c.east_chunk++;
@@ -1204,6 +1218,9 @@ module rsch_tb;
         fail($sformatf("east: second part of chunk %0d of tag %0d out of order", chunk, c.tag));
       end
       attr_check_write(c, chunk, 1'b0, tlp_words[0][13:12]);
+      if ((first_part_address[63:32] == 0) != (address[63:32] == 0)) begin
+        split_formats_mixed++;
+      end
       c.east_second = 1'b0;
       c.east_chunk++;
       chunks_out++;
@@ -1211,37 +1228,60 @@ module rsch_tb;
     end
 
     for (int i = 0; i < tlp_length; i++) begin
-      if (tlp_words[4 + i] != pattern_dword(uid, position + 4 * i)) begin
+      if (tlp_words[tlp_header + i] != pattern_dword(uid, position + 4 * i)) begin
         fail($sformatf("east: dword %0d of the write to %h (tag %0d byte %0d) is %h, expected %h", i, address, c.tag,
-                       position + 4 * i, tlp_words[4 + i], pattern_dword(uid, position + 4 * i)));
+                       position + 4 * i, tlp_words[tlp_header + i], pattern_dword(uid, position + 4 * i)));
         return;
       end
-      host_memory[longint'(address >> 2) + i] = tlp_words[4 + i];
+      host_memory[longint'(address >> 2) + i] = tlp_words[tlp_header + i];
     end
   endfunction
 
-  // Header, then data or entry
+  // CQ whose entries cover an address, or -1
+  function automatic int cq_of(logic [63:0] address);
+    for (int q = 0; q < 64; q++) begin
+      if (cq_entries[q] > 0 && address >= cq_base[q] && address < cq_base[q] + 64'(16 * cq_entries[q])) begin
+        return q;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Header, then data or entry. Below 4 GB the header has three dwords (fmt 3'b010) and a 32-bit
+  // address, at or above it four (fmt 3'b011).
   function automatic void check_tlp();
     logic [31:0] h0;
     logic [31:0] h1;
     logic [63:0] address;
+    int c;
     h0 = tlp_words[0];
     h1 = tlp_words[1];
-    if (h0[31:29] != 3'b011 || h0[28:24] != 5'd0 || h0[23:14] != 10'd0 || h0[11:10] != 2'd0) begin
+    if (h0[31:29] != (tlp_header == 3 ? 3'b010 : 3'b011) || h0[28:24] != 5'd0 || h0[23:14] != 10'd0
+        || h0[11:10] != 2'd0) begin
       fail($sformatf("east: header dword 0 is %h", h0));
     end
     if (h1[31:16] != requester_id || h1[15:8] != 8'd0 || h1[3:0] != 4'hF
         || h1[7:4] != (tlp_length == 1 ? 4'h0 : 4'hF)) begin
       fail($sformatf("east: header dword 1 is %h for length %0d, requester ID %h", h1, tlp_length, requester_id));
     end
-    if (tlp_words[3][1:0] != 2'b00) begin
-      fail($sformatf("east: header dword 3 is %h", tlp_words[3]));
+    if (tlp_words[tlp_header - 1][1:0] != 2'b00) begin
+      fail($sformatf("east: header dword %0d is %h", tlp_header - 1, tlp_words[tlp_header - 1]));
     end
-    address = {tlp_words[2], tlp_words[3][31:2], 2'b00};
+    if (tlp_header == 3) begin
+      address = {32'd0, tlp_words[2][31:2], 2'b00};
+    end
+    else begin
+      address = {tlp_words[2], tlp_words[3][31:2], 2'b00};
+    end
+    if (tlp_header == 4 && address[63:32] == 0) begin
+      fail($sformatf("east: four-dword header for address %h, below 4 GB", address));
+    end
     if (trace) begin
       $display("cycle %0d tlp from %0d length %0d address %h", cycle, tlp_start_cycle, tlp_length, address);
     end
-    if (address[63]) begin
+    c = cq_of(address);
+    format_count[c >= 0][tlp_header == 3]++;
+    if (c >= 0) begin
       check_entry(address);
     end
     else begin
@@ -1263,14 +1303,15 @@ module rsch_tb;
         fail($sformatf("east: TLP length %0d", tlp_length));
         return;
       end
-      tlp_beats = (4 + tlp_length + 7) / 8;
+      tlp_header = tlp_data[31:29] == 3'b010 ? 3 : 4;
+      tlp_beats = (tlp_header + tlp_length + 7) / 8;
       tlp_beat_count = 0;
       tlp_open = 1'b1;
       tlp_start_cycle = cycle;
       link_receive(tlp_length);
       if (hold_uid >= 0) begin
         longint key;
-        key = longint'({tlp_data[95:64], tlp_data[127:96]} >> 12);
+        key = tlp_header == 3 ? longint'(tlp_data[95:76]) : longint'({tlp_data[95:64], tlp_data[127:108]});
         if (page_owner.exists(key) && page_owner[key] >> 5 == hold_uid) begin
           sink_hold = 1'b1;
           hold_uid = -1;
@@ -1290,7 +1331,7 @@ module rsch_tb;
       if (tlp_beat_count != tlp_beats) begin
         fail($sformatf("east: tlp_eop after %0d beats, length %0d needs %0d", tlp_beat_count, tlp_length, tlp_beats));
       end
-      if (int'(tlp_last_dw) != (4 + tlp_length - 1) % 8) begin
+      if (int'(tlp_last_dw) != (tlp_header + tlp_length - 1) % 8) begin
         fail($sformatf("east: tlp_last_dw %0d for length %0d", tlp_last_dw, tlp_length));
       end
       tlp_open = 1'b0;
@@ -1938,6 +1979,8 @@ module rsch_tb;
       $display("attributes: data writes with 00 %0d, 01 %0d, 10 %0d, 11 %0d; %0d split chunks with attributes, %0d entries behind writes with both, %0d writes under a drain ban, %0d chunks with a value older than the newest write",
                attr_seen[0], attr_seen[1], attr_seen[2], attr_seen[3], attr_split_pairs, attr_entries_behind,
                attr_banned_writes, attr_older_values);
+      $display("header formats: data writes 3DW %0d, 4DW %0d; entries 3DW %0d, 4DW %0d; %0d split chunks across 4 GB",
+               format_count[0][1], format_count[0][0], format_count[1][1], format_count[1][0], split_formats_mixed);
       $display("BENCH PASS");
     end
     $finish;

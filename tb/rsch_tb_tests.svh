@@ -90,17 +90,39 @@
       apb_check(12'h100 + 12'(4 * s), SQ_CFG_MASK, sq_cfg_value(s), $sformatf("%s SQ_CFG[%0d]", what, s));
     endfunction
 
+    // CQ bases take turns: one that starts just below 4 GB and crosses it within its first few
+    // entries, one above 4 GB, one below it. Bases below 4 GB lie from 2 GB up, apart from data
+    // pages, and only one CQ at a time may cross 4 GB.
     static function void set_cq(int c, int entries);
       logic [63:0] base;
-      base[63] = 1'b1;
-      base[62:57] = 6'(c);
-      base[56:32] = 25'(random32());
-      base[31:0] = random32();
-      base[20:16] = '0;
-      base[3:0] = '0;
-      if (chance(30)) begin
-        base[31:21] = '1;
+      int kind;
+      if (cq_crossing == c) begin
+        cq_crossing = -1;
       end
+      kind = cq_setups % 3;
+      cq_setups++;
+      base = {random32(), random32()};
+      base[3:0] = '0;
+      if (kind == 0 && cq_crossing < 0) begin
+        base = 64'h1_0000_0000 - 64'(16 * random_range(1, entries > 6 ? 5 : entries - 1));
+        cq_crossing = c;
+      end
+      else if (kind == 1) begin
+        base[63] = 1'b1;
+        base[62:57] = 6'(c);
+        base[20:16] = '0;
+        if (chance(30)) begin
+          base[31:21] = '1;
+        end
+      end
+      else begin
+        base[63:31] = 33'd1;
+        base[30:22] = {2'b00, 6'(c), 1'b0};
+      end
+      set_cq_base(c, entries, base);
+    endfunction
+
+    static function void set_cq_base(int c, int entries, logic [63:0] base);
       apb_write(12'h200 + 12'(8 * c), base[31:0]);
       apb_write(12'h204 + 12'(8 * c), base[63:32]);
       apb_write(12'h400 + 12'(4 * c), 32'(entries - 1));
@@ -710,10 +732,11 @@
       set_attributes(used_sq[3], 2'b11);
       set_attribute_enables(2'b11);
       apb_sync();
-      start_attribute_changes(1'b0);
       bm_mode = 1;
       bm_gap_percent = 10;
       generator_live = 6;
+      header_formats();
+      start_attribute_changes(1'b0);
 
       // 10 KB at PRP1 dword offsets 0 to 7, split at pages 1, 2 and 3
       for (int d = 0; d < 8; d++) begin
@@ -763,6 +786,53 @@
 
       split_hold(used_sq[0], 1'b0);
       split_hold(used_sq[3], 1'b1);
+    endtask
+
+    // Header formats below and above 4 GB: whole chunks, splits whose two writes differ, one-dword
+    // writes, and entries of a CQ whose tail crosses 4 GB
+    static task header_formats();
+      int uid;
+      int c0;
+      int c1;
+      logic [63:0] low_page = 64'h0000_0000_1234_5000;
+      logic [63:0] high_page = 64'h0000_00AB_CDEF_0000;
+      int offsets [4] = '{12'hF04, 12'hF80, 12'hFFC, 12'hFFC};
+      c0 = used_cq[0];
+      c1 = used_cq[1];
+      cq_crossing = c0;
+      set_cq_base(c0, 4, 64'h0000_0000_FFFF_FFE0);
+      set_cq_base(c1, 8, 64'h0000_0000_8123_4560);
+      apb_sync();
+
+      // 512 bytes at PRP1 0x3B6BE000 with CQ_BASE_HI 0
+      page_requests.push_back(64'h0000_0000_3B6B_E000);
+      create_when_room(used_sq[1], 2, 0, uid, 0);
+      wait_retired(uid, 5000, "header formats");
+
+      // splits from below to above 4 GB and back, the one-dword writes on either side
+      for (int i = 0; i < 4; i++) begin
+        page_requests.push_back(i % 2 == 0 ? low_page : high_page);
+        page_requests.push_back(i % 2 == 0 ? high_page : low_page);
+        create_when_room(used_sq[0], 2, offsets[i], uid);
+        wait_retired(uid, 5000, "header formats");
+        low_page += 64'h2000;
+        high_page += 64'h2000;
+      end
+      create_when_room(used_sq[0], 2, 0, uid);
+      wait_quiet(10000, "header formats");
+      $display("split: data writes with 3DW headers %0d, 4DW %0d; entries 3DW %0d, 4DW %0d; %0d splits across 4 GB, one-dword writes 3DW %0d, 4DW %0d",
+               format_count[0][1], format_count[0][0], format_count[1][1], format_count[1][0], split_formats_mixed,
+               one_dword_writes[1], one_dword_writes[0]);
+      if (format_count[0][1] < 4 || format_count[0][0] < 4 || format_count[1][1] < 3 || format_count[1][0] < 2
+          || split_formats_mixed != 4 || one_dword_writes[1] == 0 || one_dword_writes[0] == 0) begin
+        fail("split: header formats not all seen");
+      end
+
+      // back to the drawn CQs
+      settle_doorbells();
+      set_cq(c0, random_range(32, 64));
+      set_cq(c1, random_range(32, 64));
+      apb_sync();
     endtask
 
     // The east port held between the two writes of a split chunk while an APB write turns its

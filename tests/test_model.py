@@ -81,7 +81,10 @@ def check_buffer(output, prp1, length, cid, pages):
 
 def check_tlp_rules(tlp):
     fields = tlp.header_fields()
-    assert fields["fmt"] == 0b011
+    below = tlp.address < 1 << 32
+    assert fields["fmt"] == (0b010 if below else 0b011)
+    assert tlp.header_dwords == (3 if below else 4)
+    assert tlp.beats()[-1][3] == (tlp.header_dwords + len(tlp.payload) - 1) % 8
     assert fields["type"] == 0
     assert fields["reserved"] == 0
     assert fields["tlp_tag"] == 0
@@ -115,6 +118,10 @@ def test_split_all_offsets_and_parities(dword_offset, first_page):
     first_length = (4096 - (position & 0xFFF)) // 4
     assert [part.length for part in parts] == [first_length, 64 - first_length]
     assert parts[1].address == pages[first_page]
+
+    # PRP1 is below 4 GB and the page pointers above it, so the first split mixes formats
+    if first_page == 0:
+        assert [part.header_fields()["fmt"] for part in parts] == [0b010, 0b011]
     assert parts[1].payload[0] == rm.pattern_dword(0x55, 64 * chunk + first_length)
 
     # both pointers of the split come from different macros or from the context
@@ -138,7 +145,8 @@ def test_aligned_command_does_not_split():
     tlps = data_tlps(output)
     assert len(tlps) == 32
     assert all(tlp.length == 64 for tlp in tlps)
-    assert all(tlp.beats()[-1][3] == 3 and len(tlp.beats()) == 9 for tlp in tlps)
+    assert all(len(tlp.beats()) == 9 for tlp in tlps)
+    assert [tlp.beats()[-1][3] for tlp in tlps] == [2] * 16 + [3] * 16
 
 
 # 64 KB command at unaligned PRP1
@@ -331,14 +339,36 @@ def test_data_header_format():
     assert beats[0][0][4:8] == [rm.pattern_dword(0x55, index) for index in range(4)]
 
 
+def test_data_header_below_4gb():
+    _, output = run_case(single_command("0x3b6be000", 512))
+    tlp = data_tlps(output)[0]
+    assert tlp.dwords[:3] == [0x40000040, 0x0A0B00FF, 0x3B6BE000]
+    beats = tlp.beats()
+    assert len(beats) == 9
+    assert beats[-1][2] and beats[-1][3] == 2
+    assert beats[0][0][3:8] == [rm.pattern_dword(0x55, index) for index in range(5)]
+    assert beats[8][0][:3] == [rm.pattern_dword(0x55, index) for index in range(61, 64)]
+
+
 def test_one_dword_tlp_format():
     _, output = run_case(single_command("0x5a000ffc", 512))
     first, second = data_tlps(output)[:2]
     assert first.length == 1 and second.length == 63
     assert first.dwords[1] & 0xFF == 0x0F
-    assert first.beats() == [(first.dwords + [0] * 3, True, True, 4)]
+    assert first.dwords[0] >> 29 == 0b010 and second.dwords[0] >> 29 == 0b011
+    assert first.beats() == [(first.dwords + [0] * 4, True, True, 3)]
     assert second.address == page_list(3, 1)[0]
     assert second.beats()[-1][3] == (4 + 63 - 1) % 8
+
+
+def test_one_dword_tlp_above_4gb_then_below():
+    description = single_command("0x2000000000000ffc", 512)
+    description["steps"][0]["pages"] = ["0x5b000000"] + page_list(3, 15)
+    _, output = run_case(description)
+    first, second = data_tlps(output)[:2]
+    assert first.dwords[0] >> 29 == 0b011 and first.beats() == [(first.dwords + [0] * 3, True, True, 4)]
+    assert second.dwords[:3] == [0x4000003F, 0x0A0B00FF, 0x5B000000]
+    assert len(second.beats()) == 9 and second.beats()[-1][3] == (3 + 63 - 1) % 8
 
 
 def test_entry_format_and_retirement():
@@ -353,6 +383,28 @@ def test_entry_format_and_retirement():
     assert entry.beats() == [(entry.dwords, True, True, 7)]
     assert output.index(entry) == len(output) - 2
     assert isinstance(output[-1], rm.Retire) and output[-1].tag == 3
+
+
+def test_entries_across_4gb():
+    # The CQ starts 32 bytes below 4 GB, so its third entry is the first above it
+    description = single_command("0x5a000000", 512, entries_in_cq=4)
+    description["config"]["cqs"][0]["base"] = "0xffffffe0"
+    for tag in (4, 5, 6, 7):
+        description["steps"].append({"op": "doorbell", "cq": 1, "head": (tag - 4) % 4})
+        description["steps"].append({"op": "command", "tag": tag, "prp1": hex(0x5a000000 + 0x1000 * tag), "cid": tag,
+                                     "sq": 0, "length": 512, "status": 0})
+        description["steps"].append({"op": "data", "tags": [tag]})
+        description["steps"].append({"op": "run"})
+    _, output = run_case(description)
+    tlp_entries = entries(output)
+    assert [tlp.address for tlp in tlp_entries] == [0xFFFFFFE0, 0xFFFFFFF0, 0x100000000, 0x100000010, 0xFFFFFFE0]
+    assert [tlp.header_dwords for tlp in tlp_entries] == [3, 3, 4, 4, 3]
+    assert [tlp.beats()[0][3] for tlp in tlp_entries] == [6, 6, 7, 7, 6]
+    below = tlp_entries[0]
+    assert below.dwords[:3] == [0x40000004, 0x0A0B00FF, 0xFFFFFFE0]
+    assert below.beats()[0][0][3:7] == below.payload and below.beats()[0][0][7] == 0
+    assert below.payload[3] & 0xFFFF == 0x55
+    assert tlp_entries[2].dwords[2:4] == [0x1, 0x0]
 
 
 def test_entry_carries_sq_head_at_build():
