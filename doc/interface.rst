@@ -342,7 +342,8 @@ Where requests meet
 =============================================== ===================================================
 case                                            outcome
 =============================================== ===================================================
-bank write and bank read, same bank, same cycle the read goes; the write waits in the write FIFO
+bank write and bank read, same bank, same cycle the read goes; the write waits in the write
+                                                buffer
 CQ state: entry tail update and head doorbell,  both take effect, in either order and in
 same CQ, in consecutive cycles or the same one  consecutive cycles; in one cycle the tail update
                                                 goes first and the doorbell a cycle later

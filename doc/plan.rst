@@ -37,7 +37,7 @@ Units
 unit               module                function
 ================== ===================== =================================================================
 ingress writer     ``rsch_ingress``      west port registers, per-tag open-chunk table, slot free list,
-                                         write FIFO, bank writes, descriptor write and link at chunk end
+                                         write buffer, bank writes, descriptor write and link at chunk end
 staging            ``rsch_staging``      eight 64x256 banks, read priority, registered 8-way read select
 ready-queue        ``rsch_ready_queue``  per-SQ lists of complete chunks, descriptor macro
 arbiter            ``rsch_arbiter``      eligibility, weighted round robin, at most one grant every four cycles
@@ -137,7 +137,13 @@ cover a 64 KB command at any dword offset.
 Data flow
 ---------
 
-A beat accepted on the west port is registered, then queued in the write FIFO (four entries).
+A beat accepted on the west port is registered, then waits in the write buffer, a head register
+and three entries. The head register writes the banks. It is loaded with the oldest waiting beat
+whose bank the staging reader cannot read in the next cycle, or with the oldest beat when there
+is none, so a beat rarely waits behind a bank conflict of another command's beat. The reader
+steps at most one bank a cycle, so the choice avoids the reader's bank of the cycle before and
+the next two, from a registered copy. A beat for bank 7 goes only when it is the oldest, so a
+chunk is linked after its other beats are written, and chunks are linked in west-port order.
 The first beat of a chunk (``bm_offset[2:0] = 0``) takes a slot from the free list and records
 it in the tag's entry of the open-chunk table. Beat ``b`` of a chunk is written to bank ``b`` at
 the slot's address. When beat 7 is written, the descriptor is written to the descriptor macro
@@ -170,7 +176,7 @@ contention and credits are available, so the latency is 12 cycles against the li
 cycle work
 ===== ============================================================================================
 1     west port register
-2     write FIFO head (fall-through) writes bank 7; descriptor written; slot linked to the SQ tail
+2     write buffer head (fall-through) writes bank 7; descriptor written; slot linked to the SQ tail
 3     eligibility registered: list not empty, CQ space for a last chunk, credits for one full TLP,
       builder has room
 4     WRR grant registered; list popped; CQ entry reserved for a last chunk
@@ -258,7 +264,8 @@ Flow control on the west port
 -----------------------------
 
 ``bm_ready`` is registered, so two beats can still arrive after it falls. It is high only when
-the write FIFO and the slot pool can take two more beats. A chunk slot stays taken from the
+the write buffer and the slot pool can take two more beats. A head that is not for the bank
+being read is written in this cycle, so its place counts as free. A chunk slot stays taken from the
 chunk's first beat until its last beat has been read for the east port, so at most 64 chunks
 are in flight. At most 32 commands may hold a partly filled chunk at once (a contract), so at
 least 32 slots are always free for complete chunks to move through.
@@ -280,8 +287,13 @@ An APB reset (``presetn``) alone returns the APB slave and its side of the hands
 The ``clk`` side finishes or drops a request whose partner went away, as the four-phase protocol
 allows. An APB access that starts during a core reset, or within 4 ``pclk`` cycles after its
 release, is either refused, ending with ``apb_pslverr`` high and no effect, or carried out after
-the release, ending normally. A core-in-reset flag, set by the core reset and cleared only once the ``clk`` side has seen the
-request low, crosses into ``pclk``, so even a one-cycle core reset is seen.
+the release, ending normally. A core-in-reset flag, set by the core reset, crosses into
+``pclk``, so even a one-cycle core reset is seen. The APB side echoes it back from a register
+of its own, and the ``clk`` side clears the flag only when it sees the echo with the request
+low. Request and echo pass separate synchronisers, so the echo register puts a ``pclk`` cycle
+between a request raised on the flag's old value and the echo. The ``clk`` side then always
+sees such a request first and refuses it, and an access never ends with ``apb_pslverr`` after
+it took effect.
 
 Modes and the core wrapper
 --------------------------
@@ -397,7 +409,7 @@ Timing budgets
 
 Period 1.111 ns, setup uncertainty 35 ps, hold 8 ps, 5% OCV on cells and nets, 10% on the
 macros, whose views are typical only. Fakeram read access is 0.218 ns (0.240 ns derated) with
-0.050 ns setup. The write bus has a register at the west port and one at the write FIFO head
+0.050 ns setup. The write bus has a register at the west port and one at the write buffer head
 before the banks. The read path is a registered bank select, then realignment and header mux
 into the east port register (about 0.37 ns at the slow corner). The BIST collar mux sits on every
 macro input and is timed in ``func`` like any other path. No functional memory path takes a
