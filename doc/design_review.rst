@@ -130,3 +130,32 @@ cannot pass earlier posted writes; sampling at the grant gives both writes of a 
 value; the bits are 0 after a core reset (bench ``core_reset``: the first grant after a reset
 carries none); latency, grant spacing and throughput are unaffected (bench ``latency`` and
 ``workload``); free sites exist before fill.
+
+Release 1.2 review
+------------------
+
+Release 1.2 mends four faults found in release 1.1 against the requirements and the PCIe rules,
+and is laid out again from its own synthesis. Each fault is a failing case worked through the
+1.1 design, and each fix was reviewed against the plan before the layout.
+
+===== ======== ====================================================== ============================================ =========================
+id    severity failing case                                           fix                                          covered by
+===== ======== ====================================================== ============================================ =========================
+DR-22 serious  512 bytes at PRP1 0x3B6BE000: every data write leaves  each TLP takes fmt 3'b010 and a 3DW header   bench ``split``: directed
+               with fmt 3'b011, DW2 = 0 and DW3 = 0x3B6BE000, and     when its address bits 63:32 are 0, decided   case first, then the east
+               entries to a CQ below 4 GB alike, against the 32-bit   per TLP in cycle 9 and for the entry from    checker of every run; model
+               format that a requester must use below 4 GB            the 64-bit sum; payload from dword 3         tests
+DR-23 serious  six 4 KB reads with their west beats interleaved at    the write buffer's head takes the oldest     bench ``workload``, which
+               random: a bank write waits whenever the reader reads   beat for a bank the reader cannot read       measures the rate with
+               its bank, the four-place write FIFO fills,             next, and a bank-7 beat only when it is the  random interleave
+               ``bm_ready`` falls and the rate is 148 to 149 cycles   oldest; ``bm_ready`` counts a head that
+               per read                                               leaves
+DR-24 serious  a 3-cycle core reset and a ``REQ_ID`` write whose      the echo is registered once more in          ``tests/test_apb_reset_sim.py``
+               request is raised on the pclk edge that raises the     ``pclk``, so such a request reaches the      (request path delayed by
+               echo: when the clk side takes the echo a cycle before  ``clk`` side a ``pclk`` cycle before the     0.1, 0.3 and 0.9 ns)
+               the request, it clears its flag and serves a write     echo
+               that ends with ``apb_pslverr``
+DR-25 minor    every mode held ``scan_en`` constant, so its path      the shift constraints time ``scan_en`` from  sign-off ``shift``; ``make
+               from the port to 10,618 SE pins and 16 clock gates     its port with the 2 ns budget, and the       scan-enable-timing``
+               was never timed                                        flow's shift hold repair leaves it free
+===== ======== ====================================================== ============================================ =========================
