@@ -493,9 +493,8 @@ cycle, and a mismatch sets ``bist_fail`` until ``bist_clear``.
 Release 1.1: queue attributes
 -----------------------------
 
-Release 1.0 is signed off and its layout is the base of every later 1.x release. Release 1.1
-adds per-SQ PCIe Relaxed Ordering and No Snoop (the interface description, Queue attributes).
-This function is the reason for the RTL change after the freeze.
+Release 1.1 adds per-SQ PCIe Relaxed Ordering and No Snoop to release 1.0 (the interface
+description, Queue attributes). This function is the reason for the RTL change after the freeze.
 
 Function
 ~~~~~~~~
@@ -535,8 +534,8 @@ completion entry's header comes from the completion builder and is unchanged. ``
 ECO on the 1.0 layout
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is an all-layer functional ECO on the routed 1.0 layout. The 1.0 layout has no
-spare cells, so the change cannot be metal-only.
+Release 1.1 is built as an all-layer functional ECO on the routed 1.0 layout, by the flow of
+commit 721d1e3. The 1.0 layout has no spare cells, so the change cannot be metal-only.
 
 1. The 1.0 base is rebuilt by make from the committed files of the 1.0 release commit, to its
    routed database before fill, at a pinned thread count.
@@ -555,3 +554,26 @@ spare cells, so the change cannot be metal-only.
 5. Extraction, fill, final, GDS and views then run as in 1.0. Sign-off adds the frozen check
    against the 1.0 base database (placement, pins and outline kept), and proves the final
    netlist against the 1.1 synthesis and the 1.1 RTL.
+
+Release 1.2: four repairs
+-------------------------
+
+Release 1.2 mends four faults of release 1.1 and adds no function. The first three are RTL
+changes after the freeze, each with its failing test, and the fourth is a constraint.
+
+1. Data writes and completion entries below 4 GB carry a 3DW header (fmt 3'b010), as the *PCI
+   Express Base Specification* requires of a requester (section 2.2.4.1). The builder decides
+   each TLP's format in cycle 9 from its address bits 63:32 and carries it in the job with header
+   dwords 2 and 3, and the completion builder decides the entry's from the 64-bit sum. The
+   sender's selects stay registered ahead, so the mux into the east port register is still one
+   AND-OR level.
+2. The write buffer's head takes the oldest beat for a bank that the reader cannot read next
+   (Data flow), so randomly interleaved west beats keep the rate.
+3. The APB side registers its echo of the core-in-reset flag (Reset), so an access never ends
+   with ``apb_pslverr`` after it took effect.
+4. The shift constraints time ``scan_en`` from its port with the 2 ns scan budget, and the flow's
+   shift hold repair leaves it free.
+
+Release 1.2 is laid out again from its own synthesis by the full flow: placement, clock tree,
+global and detailed route, and a timing ECO on the routed database's own extraction. The 1.1
+ECO scripts stay in the tree but are not part of this build.
