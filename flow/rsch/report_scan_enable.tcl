@@ -7,17 +7,29 @@ source flow/lib/reports.tcl
 source flow/rsch/corners.tcl
 
 set corner $::env(RSCH_CORNER)
+set stage [expr {[info exists ::env(RSCH_STAGE)] ? $::env(RSCH_STAGE) : "6_final"}]
 read_corners $corner
-read_db $build_dir/6_final.odb
-read_spef $build_dir/6_final_$corner.spef
+read_db $build_dir/$stage.odb
+
+# A stage without its own extraction is timed on its global routes
+set spef $build_dir/${stage}_$corner.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} elseif {$stage eq "6_final"} {
+  error "no parasitics for 6_final at the $corner corner"
+} else {
+  set_placed_estimates
+  estimate_parasitics -global_routing
+}
 set sdc_file constraints/rsch_shift.sdc
 set ::clock_tree_built 1
 read_constraints
 
-# Worst path each way, and the endpoints that scan_en reaches
+# Worst path each way, and the endpoints that scan_en reaches, one path each
 set port [get_ports $scan_enable_port]
-set endpoints [all_fanout -from $port -endpoints_only -flat]
-if {[llength $endpoints] == 0} {
+set endpoints [llength [find_timing_paths -from $port -path_delay min -group_path_count 100000 \
+  -endpoint_path_count 1 -unique_paths_to_endpoint]]
+if {$endpoints == 0} {
   error "scan_en reaches no endpoint"
 }
 set figures {}
@@ -33,6 +45,6 @@ foreach {side label} {max setup min hold} {
   puts [format "scan_en %s at %s: worst slack %.1f ps to %s" $label $corner $slack $endpoint]
   report_checks -from $port -path_delay $side -format full_clock_expanded -digits 1
 }
-dict set figures scan_enable_endpoints [llength $endpoints]
-puts "scan_en endpoints: [llength $endpoints]"
-write_figures 6_final_scan_enable_$corner $figures
+dict set figures scan_enable_endpoints $endpoints
+puts "scan_en endpoints: $endpoints"
+write_figures ${stage}_scan_enable_$corner $figures
