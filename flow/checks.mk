@@ -30,11 +30,11 @@ scan-shift-sim:
 x-reset-sim:
 	python3 scripts/x_reset_sim.py --odb $(CHECK_ODB) --work $(FLOW_BUILD)/x_reset
 
-# Shift-mode timing of scan_en on the final stage, one corner a session
+# Shift-mode timing of scan_en and the scan inputs' hold on the final stage, one corner a session
 scan-enable-timing:
 	@mkdir -p $(FLOW_BUILD)/logs
 	for corner in slow fast; do \
 	  RSCH_CORNER=$$corner openroad -threads $(THREADS) -no_init -exit flow/rsch/report_scan_enable.tcl \
 	    > $(FLOW_BUILD)/logs/6_final_scan_enable_$$corner.log 2>&1 || exit 1; \
-	  grep '^scan_en ' $(FLOW_BUILD)/logs/6_final_scan_enable_$$corner.log; \
+	  grep '^scan_en \|^scan_in ' $(FLOW_BUILD)/logs/6_final_scan_enable_$$corner.log; \
 	done

@@ -1,5 +1,5 @@
-# RSCH shift-mode timing of scan_en, from its port to every SE pin and clock-gate test enable, at
-# one corner of the final stage
+# RSCH shift-mode timing of scan_en, from its port to every SE pin and clock-gate test enable, and
+# hold of each scan input, at one corner of the final stage
 
 source flow/rsch/setup.tcl
 source flow/lib/stage.tcl
@@ -47,4 +47,20 @@ foreach {side label} {max setup min hold} {
 }
 dict set figures scan_enable_endpoints $endpoints
 puts "scan_en endpoints: $endpoints"
+
+# Hold of each scan input to its first flop
+set scan_in_worst {}
+foreach port [get_ports scan_in*] {
+  set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
+  if {[llength $paths] == 0} {
+    puts "scan_in hold at $corner: no timed path for [get_full_name $port]"
+    continue
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  puts [format "scan_in hold at %s: %.2f ps for %s" $corner $slack [get_full_name $port]]
+  if {$scan_in_worst eq "" || $slack < $scan_in_worst} {
+    set scan_in_worst $slack
+  }
+}
+dict set figures scan_in_hold_worst_${corner}_ps [format %.2f $scan_in_worst]
 write_figures ${stage}_scan_enable_$corner $figures
