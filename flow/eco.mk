@@ -1,4 +1,6 @@
 # Release 1.1: functional ECO on the routed layout of release 1.0
+# The Makefile no longer includes this file. It builds release 1.1 at commit 721d1e3, whose
+# Makefile includes it.
 
 # The 1.0 base, rebuilt from the committed files of the 1.0 release commit, at a pinned thread
 # count, in its own folder. Its make decides what to redo, so it is always called, and it runs
