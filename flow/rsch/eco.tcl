@@ -89,6 +89,55 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route -start_incremental
+
+# Clocks of the port register gates
+# The clock tree stage buffers clock wires over 50 um after the tree is balanced. In front of the
+# gates of the command port and the east data registers these buffers put the port registers up
+# to 77 ps behind the mean clock arrival (run 49), against a port register skew limit of 55.6 ps.
+# Each gate below takes its clock from the net ahead of such buffers, and a buffer left without a
+# load is removed. The repairs below then see the earlier arrival.
+set port_clock_gates {u_cmd_port.u_port_gate.u_cell u_tlp_builder.u_sender.u_data_gate.u_cell}
+set clock_nets_changed {}
+foreach name $port_clock_gates {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "no clock gate $name"
+  }
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set skipped 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set buffer [$driver getInst]
+    if {![regexp {^(wire|max_length)\d+$} [$buffer getName]]} break
+    set net [[$buffer findITerm A] getNet]
+    incr skipped
+  }
+  if {$skipped == 0} {
+    puts "$name: no wire buffer in front of its clock"
+    continue
+  }
+  set old [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  dict set clock_nets_changed [$net getName] $net
+  while {[llength [$old getITerms]] == 1} {
+    set buffer [[$old getFirstOutput] getInst]
+    set upstream [[$buffer findITerm A] getNet]
+    puts "$name: removed [$buffer getName]"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old
+    set old $upstream
+  }
+  puts "$name: clock taken ahead of $skipped wire buffers, from [$net getName]"
+}
+dict for {name net} $clock_nets_changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 unset_case_analysis [get_ports $mode_ports]
 if {$frozen_base} {
   foreach port $scan_hold_buffer_ports {
