@@ -7,60 +7,54 @@ both corners and the constraints. These notes say what the parent must provide a
 ports and their behaviour are specified in the *RSCH interface*, the pin positions are in the
 *RSCH pin map*, and the memory test is in the *RSCH memory BIST schedule*.
 
-The sign-off command passes every check on the present layout (run 30), also with the release
-bars (run 31), and the views agree with the block's own port timing within 0.7 ps (run 32).
+The sign-off command passes every check on the present layout of release 1.2 (run 50), and the
+views agree with the block's own port timing within 5 ps at each corner (the view check of the
+same run).
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 adds Relaxed Ordering and No Snoop to each submission queue, as an ECO on the 1.0
-layout. The outline, the pins and their positions, and the port timing budgets stay as they are,
-so a parent that integrated the 1.0 abstract keeps its floorplan and routing to the block. The
-parent takes the new GDS, netlist, SPEF and timing views, since new cells sit in the block's
-free sites. Its firmware keeps ``CTRL.RELAXED_ENABLE`` and ``CTRL.NO_SNOOP_ENABLE`` equal to the
-function's Device Control enables and follows the sequence in the *RSCH interface* (Queue
-attributes) when it clears one. The figures below are those of release 1.0, except the rows of
-the timing views, which give both releases. Release 1.1 is signed off by runs 40 and 41, and
-again by runs 43 and 44 on the same layout; its timing, skew, power and IR figures are in the run
-record of release 1.1 and in the targets table of the README. Its port register skew is 54.3 ps,
-within the limit, its IR drop is that of 1.0, and its chains hold 663 and 664 flops.
+Release 1.1 added Relaxed Ordering and No Snoop to each submission queue. Release 1.2 sends a
+3DW header for writes and completion entries below 4 GB, keeps the rate for randomly interleaved
+west beats, closes a race in the APB reset crossing, and times ``scan_en`` in shift. The outline,
+the pins and their positions, and the port timing budgets are those of release 1.0, so a parent
+that integrated the 1.0 abstract keeps its floorplan and routing to the block. Release 1.2 is laid
+out again, so the parent takes its new GDS, netlist, SPEF and timing views. Its firmware keeps
+``CTRL.RELAXED_ENABLE`` and ``CTRL.NO_SNOOP_ENABLE`` equal to the function's Device Control
+enables and follows the sequence in the *RSCH interface* (Queue attributes) when it clears one.
+The host's Max_Payload_Size must be at least 256 bytes (*RSCH interface*, Data write).
 
 Figures
 -------
 
 Every figure of these notes that comes from a run is in this table, so that the next run changes
-it in one place. All are from run 30, the clean rebuild, and the Liberty figures are from the
-views written on its layout. Figures marked as estimates rest on the typical-only macro views
-(see `Macros`_).
+it in one place. All are from run 50, and the Liberty figures are from the views written on its
+layout. Figures marked as estimates rest on the typical-only macro views (see `Macros`_).
 
 =============================================== ==============================================
 figure                                          value
 =============================================== ==============================================
-sign-off verdict                                SIGNOFF PASS (run 30)
+sign-off verdict                                SIGNOFF PASS (run 50)
 static IR drop at SS, VDD (estimate)            1.90% (12.0 mV), worst at the CQ state macro
                                                 (23.8, 17.4 um)
 static IR drop at SS, VSS (estimate)            1.88% (11.9 mV), at the same macro
 IR drop left for the parent, VDD and VSS        1.10% (6.9 mV) and 1.12% (7.0 mV)
-power at SS, functional workload (estimate)     145.4 mW, of which 123.9 mW in the macros
-supply current at 0.63 V (estimate)             about 231 mA
-worst setup slack (estimate)                    +24.2 ps in ``func`` at SS, +32.1 ps in capture
+power at SS, functional workload (estimate)     147.1 mW, of which 123.9 mW in the macros
+supply current at 0.63 V (estimate)             about 234 mA
+worst setup slack (estimate)                    +19.7 ps in ``func`` at SS, +25.0 ps in capture
                                                 and BIST
-worst hold slack (estimate)                     +7.2 ps at FF, from ``scan_in[14]`` to the first
-                                                flop of chain 14; +15.0 ps on functional pins,
-                                                into the write data of a context macro
-port register clock skew at SS                  54.7 ps, against the limit of 55.6 ps
-``clk`` insertion delay in the views            1.1 (run 43): 304 to 540 ps (slow), 185 to
-                                                310 ps (fast); 1.0 (run 45): 303 to 539 ps
-                                                (slow), 185 to 309 ps (fast)
-``pclk`` insertion delay in the views           1.1: 96 to 118 ps (slow), 61 to 75 ps (fast);
-                                                1.0: 95 to 117 ps (slow), 61 to 74 ps (fast)
-input hold requirement in the fast view         1.1: up to 160.6 ps after the ``clk`` pin's edge
-                                                on functional inputs (``cmd_data[113]``), 162.4
-                                                ps on ``scan_in[10]``; 1.0: 160.5 ps
-                                                (``cmd_data[79]``) and 173.1 ps
-                                                (``scan_in[14]``). Earlier editions gave 152 ps,
-                                                one pin's figure, not the greatest
-scan chains                                     16, of 660 and 661 flops
+worst hold slack (estimate)                     +3.0 ps at FF, a scan chain hop into
+                                                ``stg_rd_data[242]_reg``; +56.5 ps on output
+                                                ports (``tlp_data[212]``)
+port register clock skew at SS                  50.6 ps (``capture``, ``bist``) and 49.9 ps
+                                                (``func``), against the limit of 55.6 ps
+``clk`` insertion delay in the views            314 to 497 ps (slow), 192 to 289 ps (fast)
+``pclk`` insertion delay in the views           96 to 120 ps (slow), 61 to 76 ps (fast)
+input hold requirement in the fast view         up to 155.1 ps after the ``clk`` pin's edge on
+                                                functional inputs (``bm_valid``), 164.9 ps on
+                                                ``scan_in[3]``; 17.6 ps after ``pclk`` on APB
+                                                inputs (``apb_paddr[5]``)
+scan chains                                     16, of 665 and 666 flops
 constraints in the views                        an SDC for each of the four modes
 =============================================== ==============================================
 

@@ -73,6 +73,22 @@ run commit    stage reached    WNS (ps)   TNS (ns)  hold      overflow DRC      
               sign-off, run 43
 45  59f21c5   1.0 views, run   n/a        n/a       n/a       n/a      n/a             n/a     release_1_1.rst
               43's base
+46  ce8e83f   1.1 RTL, full    0 (+11.9)  0         +19.0     0        not run         9,695   release_1_2.rst
+              flow, stopped
+              in ECO route
+47  e96ea67   placement        -117.7     n/a       not run   not run  not run         n/a     release_1_2.rst
+48  9d4cf99   placement        -35.8      n/a       not run   not run  not run         n/a     release_1_2.rst
+49  0565c62   1.2 GDS,         0 (+25.0)  0         +9.2      0        0 (0 router)    9,777   release_1_2.rst
+              sign-off
+              failed (port
+              skew)
+50  61b615d   1.2 GDS,         0 (+19.7)  0         +3.0      0        0 (0 router)    9,804   release_1_2.rst
+              sign-off
+51  61b615d   1.2 release run, n/a        n/a       n/a       0        not run         n/a     release_1_2.rst
+              killed in
+              detailed route
+52  61b615d   1.2 release      0 (+19.7)  0         +3.0      0        0 (0 router)    9,804   release_1_2.rst
+              sign-off, run 50
 === ========= ================ ========== ========= ========= ======== =============== ======= ============
 
 Run 1 synthesised ``NUM_SQ`` = 16, 24 and 32 and set ``NUM_SQ`` to 16 (slack without wires; the
@@ -144,3 +160,10 @@ in the same clone; their timing is reported as run 38's. Run 42 is ``signoff run
 on the 1.0 layout, finished to GDS from run 38's rebuilt base by the base's own ``make gds``. Runs
 43 and 44 repeat runs 40 and 41 from a clean clone of fff6afd on a replaced machine, and run 45
 writes the 1.0 views on run 43's rebuilt base by the base's own ``make views``.
+
+Run 46 takes the 1.1 RTL through the full flow of release 1.2 as a trial of that flow. Runs 47
+and 48 place two forms of the 1.2 write buffer. Run 49 is ``make gds`` of 0565c62 from a clean
+checkout and ``make signoff`` on it; run 50 reruns its timing ECO and the later stages at 61b615d
+and signs them off, with sign-off's timing reported as for run 38. Run 51 is ``make signoff``
+from a clean clone of 61b615d, killed by the machine's memory in its detailed route, and run 52
+``signoff run --release`` on run 50's build.

@@ -7,43 +7,42 @@ realigned by dword, each command followed by its 16-byte NVMe completion entry. 
 are served by weighted round robin under posted-credit and completion-queue gating. It is one flat
 ASAP7 block at 900 MHz with 21 SRAM macros, scan and memory BIST.
 
-![Routed block](runs/rsch_route_1_1.png)
+![Routed block](runs/rsch_route_1_2.png)
 
-The picture shows the routed 1.1 block of run 38, whose layout run 40 repeats, without its
-supply grid: macro rows on the north and south edges and the data flow from west to east in the
-centre band.
+The picture shows the routed 1.2 block of run 50 without its supply grid: macro rows on the
+north and south edges and the data flow from west to east in the centre band.
 
-Release 1.1 adds PCIe Relaxed Ordering and No Snoop to each submission queue: two bits in each
-`SQ_CFG`, two enables in `CTRL`, and the attribute bits of every data write's header. It is built
-as an all-layer functional ECO on the routed layout of release 1.0, in which every 1.0 cell keeps
-its master, place and orientation and no port moves.
+**Status: release 1.2 is signed off.** Run 50 built the layout from a clean checkout in an empty
+build folder in two `make gds` calls, because the timing ECO changed between them (below), and
+`make signoff THREADS=12` on that build passed every own script, the view checks and the BIST and
+scan simulations on the final netlist, and ended with
 
-**Status: release 1.1 is signed off.** Run 40, `make signoff THREADS=12` in one invocation from
-a clean checkout of 2b1fbb3 in an empty build folder, with an empty home, rebuilt the 1.0 base
-(its routed DEF equals run 30's byte for byte), added the ECO with 0 of 74,205 1.0 instances
-changed, passed every own script, the view checks and the BIST and scan simulations on the final
-netlist, and ended with
+    SIGNOFF PASS rsch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-    SIGNOFF PASS rsch: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+@@RELEASE@@
 
-Run 41, `signoff run signoff/rsch.toml --release` on run 40's build at the same commit, gave
+Run 50 is not one invocation from one commit. Its synthesis through the detailed route were made
+at 0565c62 (run 49), and the timing ECO, fill, final and GDS at 61b615d, which changed only the
+timing ECO script; the stages before it did not run again. A repeat in one invocation from a
+clean clone of 61b615d (run 51) gave the same synthesis netlist and the same floorplan,
+placement, clock tree and global route DEFs byte for byte, and was then killed by the machine's
+memory in its detailed route, which ran beside run 50's. The one-invocation release run is open
+(below).
 
-    SIGNOFF PASS rsch: 30 passed; not applicable: antenna, rebuilt, levels, faults
+## Release 1.2
 
-with `frozen` passed against the rebuilt 1.0 base (runs/release_1_1.rst). Run 40 took 3 h 22 min
-at 12 threads, 1 h 36 min of it in the base. Its layout equals run 38's byte for byte, from the
-base's routed DEF to the final DEF, and every sign-off figure is the same. Runs 43 and 44 repeated
-runs 40 and 41 from a clean checkout of fff6afd, which has the same design and flow files, on a
-replaced machine: the same two verdicts and the same layout byte for byte, in 2 h 40 min.
-Release 1.0 is signed off (below).
+Release 1.2 mends four faults of release 1.1 and adds no function (doc/plan.rst, Release 1.2;
+doc/design_review.rst, DR-22 to DR-25):
 
-![Cells added by the ECO](runs/rsch_eco_1_1.png)
+| fault | repair | test that fails on 1.1 and passes on 1.2 |
+|---|---|---|
+| data writes and entries below 4 GB carried a 4DW header | fmt 3'b010 and a 3DW header below 4 GB, decided per TLP, payload from dword 3 (doc/interface.rst, TLP formats) | bench `split`, directed case first; the east checker of every run |
+| randomly interleaved west beats gave 148 to 149 cycles per 4 KB read | the write buffer's head takes the oldest beat for a bank that the reader cannot read next | bench `workload`, now with random interleave |
+| after a short core reset a write could take effect and still end with `apb_pslverr` | the APB side registers its echo of the core-in-reset flag | `tests/test_apb_reset_sim.py`, with the request path delayed |
+| `scan_en` was held constant in every mode and never timed | the shift constraints time it from its port with the 2 ns scan budget | sign-off `shift`, `make scan-enable-timing` |
 
-The second picture shows where the ECO put its cells in run 38: the 664 of the functional ECO in
-red, mostly around the APB registers on the west side and the TLP builder's job queue and sender
-right of centre,
-and the 37 of the timing ECO in blue, over the 1.0 cells in light grey and the macros in dark
-grey (`scripts/eco_map.py`).
+Ports, registers, outline and pin positions are those of 1.1. The block is laid out again from
+its own synthesis by the full flow, and runs/release_1_2.rst records the runs.
 
 ## Release 1.1
 
@@ -54,31 +53,18 @@ grey (`scripts/eco_map.py`).
 
 Every data write of a chunk granted from queue `s` carries `RELAXED AND RELAXED_ENABLE` in
 Attr[1] (DW0 bit 13) and `NO_SNOOP AND NO_SNOOP_ENABLE` in Attr[0] (DW0 bit 12), sampled once at
-the grant, so both writes of a split chunk agree. The completion entry carries 0 in both. Ports,
-latency, grant spacing and throughput are those of 1.0. doc/interface.rst gives when a write takes
-effect and the firmware sequence after an enable is cleared, and doc/plan.rst the registers and
-the ECO method.
+the grant, so both writes of a split chunk agree. The completion entry carries 0 in both.
 
-The 1.1 layout is built from the 1.0 layout by these stages of `make route`:
-
-1. `make base` extracts the files of the 1.0 release commit, 59f21c5, into `build/base/src` and
-   runs its own `make route` there at 12 threads, to the routed database before fill.
-2. `make register-names` holds the 1.1 synthesis to every register name of 1.0 plus the 52 new
-   ones.
-3. The functional ECO (`flow/rsch/functional_eco.tcl`) adds the new registers as scan flops with
-   their cones from the 1.1 synthesis (`scripts/eco_cones.py`), the hand patches on six 1.0
-   registers (`flow/eco/rsch_attr_patch.sv`), a buffer in front of the new loads of each 1.0 net,
-   clocks and chains for the new flops, and a repair that changes no 1.0 cell. It fails if any
-   1.0 instance changed, and routes the changed nets.
-4. The timing ECO (`flow/rsch/eco.tcl`) repairs the result on its own extraction, under the same
-   rule, and puts one buffer behind `scan_in[8]`, `scan_in[13]` and `scan_in[14]`.
-5. Both ECO stages end after their global route, and `flow/eco_route.sh` routes them in detail
-   in fresh sessions. When the router stops with DRT-1231 on a pin, the next session also routes
-   the nets of that cell and its neighbours again. In runs 38 and 40 the functional ECO needed
-   one such retry, on a 1.0 flop whose own nets the ECO did not touch.
-
-`scripts/check_frozen_cells.py` compares each stage's DEF with the base's. Sign-off's `frozen`
-check holds the final layout's placement, pins and outline to the base database.
+Release 1.1 is an all-layer functional ECO on the routed 1.0 layout. Its verdicts are those of
+runs 40 and 41 (`SIGNOFF PASS`, with `frozen` against the rebuilt 1.0 base), repeated by runs 43
+and 44 (runs/release_1_1.rst). It is rebuilt by `git checkout 721d1e3` and `make signoff` in an
+empty build folder. The ECO's files stay in the tree but are outside the 1.2 build and CI:
+`flow/eco.mk`, `flow/eco/`, `flow/rsch/functional_eco.tcl`, `flow/rsch/eco_route.tcl` as the
+functional ECO uses it, `scripts/eco_cones.py`, `scripts/eco_map.py`,
+`scripts/check_register_names.py`, `scripts/check_frozen_cells.py` and their tests
+(`tests/test_frozen_cells.py`, `tests/test_register_names.py`, left out by `tests/conftest.py`).
+The 1.2 timing ECO uses `flow/eco_route.sh` and `flow/rsch/eco_route.tcl` for its own detailed
+route.
 
 ## Release 1.0
 
@@ -101,35 +87,34 @@ runs/closure.rst gives the changes from run 18 to run 30.
 
 ## Targets and results
 
-The figures are release 1.1's from run 40 (2b1fbb3; the sign-off command's report and the own
-scripts of `make signoff`, with `record`, `frozen` and the mutants from run 41), with release
-1.0's from run 30 in brackets where they differ. Runs 43 and 44 (fff6afd) gave every figure of
-this table again, from the same layout. Macro timing rests on typical-only views, so every path through a macro is an estimate.
+The figures are release 1.2's from run 50 (the sign-off command's report and the own scripts of
+`make signoff`), with release 1.1's from run 40 in brackets where they differ. Macro timing rests
+on typical-only views, so every path through a macro is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate | at most 146 cycles per 4 KB read | 145 (1.0: 145) | bench `workload`, run 40 |
-| last beat in to header out | at most 13 cycles | 12 (1.0: 12) | bench `latency`, run 40 |
-| setup, all modes at SS, TT and FF | slack at least 0 | +17.3 ps worst (`func`, `capture` and `bist` at SS, `u_sender.kind[0]_reg` to `stg_wr_data[115]_reg`) [+24.2 ps] | run 40 |
-| hold, all modes and corners | slack at least 0 | +9.6 ps worst (FF, a chain hop into `cfg_rdata_valid_reg`) [+7.2 ps on `scan_in[14]`] | run 40 |
-| scan input hold at FF | at least 10 ps, as the review of 1.0 asked | 16.96 ps worst (`scan_in[10]`); `scan_in[14]`, `[13]`, `[8]` at 18.16, 19.05, 22.69 ps behind one buffer each [7.17, 7.60, 12.01] | run 38 (final DEF equal to run 40's), flow session with sign-off's Liberty copies |
-| gate simulation | every bench run on both netlists from four starting states | 24 of 24 (run 38, with the bench before 95d17de: 23 of 24, failed on the bench's power-up count) | runs 40 and 41 |
-| size | about 50,000 cells | 50,373 logic cells at `NUM_SQ` = 16, the nearest legal value (55,987 with buffers and ties) [50,137] | run 40 |
-| ECO | every 1.0 instance at its master, place and orientation | 0 of 74,205 changed, 701 added (664 functional, 37 timing), 1,311 nets rerouted | runs 40 and 41, `frozen` and `check_frozen_cells.py` |
-| outline at RTL freeze | about 1.6:1 at 50% starting utilisation | die 301.86 x 189.00 um, core 295.38 x 182.52 um (53,913 um2, 1.618:1), 50.0% at start, 54.45% routed (fill and decap left out) [54.31%] | run 40 |
-| macros | 21 | 21 | run 40 |
-| static IR drop | at most 3% per rail at SS | 1.90% VDD (12.0 mV), as in 1.0 | run 40 |
-| power at SS | not limited | 145.1 mW, 123.9 mW of it in the macros [145.4 mW] | run 40 |
-| DRC, LVS | no class beyond a stock block's | DRC 0 on the 118 of 589 windows that the command drew; LVS clean, 0 router markers | run 40 |
-| RTL against netlist | every register paired | `equiv` (final netlist against the 1.1 synthesis) and `rtl` (against the 1.1 RTL) pass | run 40 |
-| BIST | every macro in at most 6,000 cycles, at most 10 active, a fail flag per macro | 3,848 cycles, 10 active at most, each of the 21 flags seen alone on an injected fault, on the final netlist (22 runs) | run 40, `make own-checks`, `make bist-netlist-sim` |
-| scan | 16 chains within 2%, port registers included | 16 chains of 663 and 664 flops (0.15%), all 10,618 flops; shift simulation passes all 16 on the final netlist [660 and 661] | run 40, `make own-checks`, `make scan-shift-sim` |
-| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | run 40, `make own-checks` |
-| hold buffers | under 10% of cell area | 5.92% (7,989 buffers) [5.88%, 7,867] | run 40, `make own-checks` |
-| clock slew | at most 60 ps | 31.2 ps | run 40 |
-| port register clock skew | at most 55.6 ps | 54.3 ps (`clk` at SS) [54.7 ps] | run 40 |
-| coverage | 90% of lines and branches | 99.65% and 99.60% [99.64% and 99.58%] | run 40 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | run 41 |
+| sustained rate | at most 146 cycles per 4 KB read | 146 with random beat interleave over six commands (145.02 measured: 942 chunks in 8,538 cycles, rounded up) [145, beats one command at a time] | bench `workload`, run 50 |
+| last beat in to header out | at most 13 cycles | 12 | bench `latency`, run 50 |
+| setup, all modes at SS, TT and FF | slack at least 0 | +19.7 ps worst (`func` at SS, `u_ingress.incoming[1]_reg` to the clock gate of write buffer entry 2) [+17.3 ps] | run 50 |
+| hold, all modes and corners | slack at least 0 | +3.0 ps worst (FF, a chain hop into `stg_rd_data[242]_reg/SI`); +20.7 ps at SS [+9.6 ps] | run 50 |
+| `scan_en` in shift, 2 ns budget | slack at least 0 | setup +1,229.0 ps at SS, hold +25.2 ps at FF (`mbist_fail[14]_reg/SE`), 10,234 endpoints [not timed] | run 50, `make scan-enable-timing` |
+| scan input hold at FF | at least 10 ps, as the review of 1.0 asked | 15.03 ps worst (`scan_in[3]`); `scan_in[15]` has no timed path in shift (open items) [16.96 ps] | run 50, `make scan-enable-timing` |
+| gate simulation | every bench run on both netlists from four starting states | 24 of 24 | run 50 |
+| size | about 50,000 cells | 50,474 logic cells at `NUM_SQ` = 16, the nearest legal value (56,122 with buffers and ties) [50,373] | run 50 |
+| outline at RTL freeze | about 1.6:1 at 50% starting utilisation | die 301.86 x 189.00 um, core 295.38 x 182.52 um (53,913 um2, 1.618:1), 50.0% at start, 54.40% routed (fill and decap left out) [54.45%] | run 50 |
+| macros | 21 | 21 | run 50 |
+| static IR drop | at most 3% per rail at SS | 1.90% VDD (12.0 mV), 1.88% VSS | run 50 |
+| power at SS | not limited | 147.1 mW, 123.9 mW of it in the macros [145.1 mW] | run 50 |
+| DRC, LVS | no class beyond a stock block's | DRC 0 on the 118 of 589 windows that the command drew; LVS clean, 0 router markers | run 50 |
+| RTL against netlist | every register paired | `equiv` (final netlist against the synthesis, 10,651 registers) and `rtl` (against the RTL) pass | run 50 |
+| BIST | every macro in at most 6,000 cycles, at most 10 active, a fail flag per macro | 3,848 cycles, 10 active at most, each of the 21 flags seen alone on an injected fault, on the final netlist (22 runs) | run 50, `make own-checks`, `make bist-netlist-sim` |
+| scan | 16 chains within 2%, port registers included | 16 chains of 665 and 666 flops (0.15%), all 10,651 flops; shift simulation passes all 16 on the final netlist [663 and 664] | run 50, `make own-checks`, `make scan-shift-sim` |
+| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | run 50, `make own-checks` |
+| hold buffers | under 10% of cell area | 5.51% (7,411 buffers) [5.92%, 7,989] | run 50, `make own-checks` |
+| clock slew | at most 60 ps | 37.2 ps [31.2 ps] | run 50 |
+| port register clock skew | at most 55.6 ps | 50.6 ps (`clk` at SS in `capture` and `bist`, `tlp_data[110]_reg`), 49.9 ps in `func` [54.3 ps] | run 50 |
+| coverage | 90% of lines and branches | 99.68% and 99.62% [99.65% and 99.60%] | run 50 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | run 50 |
 
 ## Using it
 
@@ -142,11 +127,9 @@ Nothing in this repository copies or wraps its checks. `rumur` (Debian package) 
 |---|---|
 | `make ci` | the test command: model and check tests, `signoff run --only lock,design,bench,coverage,mutants`, synthesis through placement with the floorplan and scan check, the own checks, and `signoff run --early` on the placed database |
 | `make synth` | synthesis to `build/rsch/synth/rsch.v` |
-| `make place` | floorplan, power grid, placement and scan stitching to `build/rsch/3_place.odb`, as in release 1.0; CI places the 1.1 netlist this way |
-| `make cts`, `make grt` | clock tree and global routing to `4_cts.odb` and `5_1_grt.odb`, as in release 1.0 |
-| `make base` | the routed 1.0 layout that release 1.1 starts from: the files of the 1.0 release commit (59f21c5) in `build/base/src`, built there by that commit's own `make route` at 12 threads, and the SPEF of each corner |
-| `make register-names` | holds the 1.1 synthesis to every register name of the 1.0 synthesis plus the 52 new ones |
-| `make route` | the release 1.1 routed database `5_2_route.odb`: the functional ECO on the base (`5_2_2_functional.odb`: new registers and their cones from the 1.1 synthesis, the hand patches of `flow/eco`, scan insertion and a repair that changes no 1.0 cell, then its detailed route), and the timing ECO on its extraction; each detailed route runs in fresh sessions (`flow/eco_route.sh`), which route the nets around a cell again when the router stops with DRT-1231 on it, and each stage is checked against the base's instances |
+| `make place` | floorplan, power grid, placement and scan stitching to `build/rsch/3_place.odb` |
+| `make cts`, `make grt` | clock tree and global routing to `4_cts.odb` and `5_1_grt.odb` |
+| `make route` | the routed database `5_2_route.odb`: the detailed route (`5_2_1_droute.odb`), then the timing ECO on its own extraction (`flow/rsch/eco.tcl`: the port register clock gates taken ahead of their wire buffers, then electrical, setup and hold repair), whose detailed route runs in fresh sessions (`flow/eco_route.sh`), which route the nets around a cell again when the router stops with DRT-1231 on it |
 | `make fill`, `make final` | fill, and the final database with its netlist, abstract and per-corner SPEF |
 | `make gds` | the GDS, streamed by KLayout with the kit's layer map |
 | `make views` | hand-off views in `build/rsch/views`: GDS, abstract, netlist, SPEF of each corner, an SDC for each mode and a Liberty view at SS and FF, then `make views-check` |
@@ -157,6 +140,7 @@ Nothing in this repository copies or wraps its checks. `rumur` (Debian package) 
 | `make own-checks` | BIST schedule, SLVT share, hold-buffer area, outline, floorplan and scan chains on the latest stage |
 | `make scan-shift-sim` | a shift through all 16 chains of the stage's netlist |
 | `make x-reset-sim` | a four-state Icarus simulation of the stage's netlist, in which no control output may be unknown after reset |
+| `make scan-enable-timing` | shift-mode setup and hold of `scan_en` from its port, and each scan input's hold, at SS and FF on the final stage |
 | `make model` | the two Murphi models (outside CI) |
 | `make test` | the reference model's tests |
 
@@ -188,44 +172,46 @@ integration notes (`doc/integration.rst`) go with them.
 | `tb/` | the self-checking top-level testbench (12 runs) |
 | `model/` | the transaction-level reference model and the Murphi models |
 | `constraints/` | SDC for the modes `func`, `shift`, `capture`, `bist`, and for the physical flow |
-| `flow/` | synthesis script, the Tcl flow library with the block's stage scripts, and in `flow/eco/` the hand patches of the 1.1 ECO |
+| `flow/` | synthesis script, the Tcl flow library with the block's stage scripts; `flow/eco.mk` and `flow/eco/` belong to the 1.1 ECO and are not part of the build |
 | `signoff/` | sign-off configuration and the specification's locked limits |
-| `scripts/` | the floorplan and scan check, the own target checks, the scan shift and BIST netlist simulations, the view comparison and the views' figures for the integration notes (`scripts/view_figures.py`), the pin map, and the ECO's register-name check, cone extraction and frozen-cell check |
+| `scripts/` | the floorplan and scan check, the own target checks, the scan shift and BIST netlist simulations, the view comparison and the views' figures for the integration notes (`scripts/view_figures.py`), the pin map, and the 1.1 ECO's register-name check, cone extraction, frozen-cell check and cell map (not part of the build) |
 | `doc/` | specification (`plan.rst`), interface, design review, models, integration notes, pin map, BIST schedule |
 | `runs/` | run records and the table of runs |
 | `tests/` | model and check tests; `tests/cases/` holds their inputs |
 
 ## Open items
 
+- The release run in one invocation from a clean clone of the release commit, `make signoff`
+  and then `signoff run --release` on its build, was not completed for 1.2: run 51 was killed by
+  the machine's memory in its detailed route (above). Every stage of run 50 comes from a clean
+  checkout by make, and run 51 repeated its stages through global routing byte for byte.
 - At power-up with `mbist_mode` high, the macros' enables follow the BIST sequencer's power-up
   state at the first two clock edges, before `rst_n` reaches it through the reset synchroniser:
   up to 21 macros can be enabled there, against the limit of 10. The collars do not gate the
   enables with reset. The bench applies the limit from the third edge (95d17de).
-- The functional ECO's detailed route stops once with DRT-1231 on
-  `u_ingress.tag_group[5].slot_bits[2][4]_reg/SI`, a 1.0 flop whose own nets it does not touch,
-  and routes clean in a second session that also routes the 38 nets around that flop (runs 38
-  and 40). The sign-off command's notes on closing describe the same stop on untouched nets after
-  an ECO, with the same remedy; why this pin loses its access point is not known.
-- The ECO's isolation buffer on `u_tlp_builder.u_sender.kind[0]_reg`'s output costs 14.8 ps on
-  the worst setup path at SS (+17.3 ps, against +32.1 ps on the same path in 1.0). The other
-  figures below 1.0's are port paths whose budget reference moved by under 1 ps, and a
-  macro-to-macro path at TT that lost 2.2 ps to coupling on an unchanged clock net (run 42). The isolation
-  buffers are `BUFx4_ASAP7_75t_L` whatever their load.
-- The `clk` port register skew is 54.3 ps against its limit of 55.6 ps.
+- The worst hold is +3.0 ps at FF, a scan chain hop from the read-ahead buffer into
+  `stg_rd_data[242]_reg/SI`. The timing ECO repairs chain hops to a 10 ps margin on its own
+  extraction estimates, and the port clock gates that it moved have no extracted wires in that
+  session. The `clk` port register skew is 50.6 ps against 55.6 ps.
+- The rate figure of the bench is 146 at a limit of 146, because it rounds 145.02 up. The east
+  port was busy in every cycle of the measured window.
+- The port clock gate step of the timing ECO names its two gates and the buffer names that
+  `repair_clock_nets` gives (`wire*`, `max_length*`). A clock tree that balanced the wire buffers
+  itself would not need it.
 - In shift, capture and BIST both the flow's timer and sign-off's take the two port clock gates
   (`u_ingress.u_port_gate`, `u_cmd_port.u_port_gate`) as stopped, since their enable is 0 in test
   mode; in shift their scan enable opens them. The shift-mode paths of the 433 flops behind them
-  are therefore not timed by either. Their chain hops are timed in `func`, where the gates run
-  with the same clock path, and the scan shift simulation, which has no delays, passes through
-  them.
-- In shift the flow's timer drops the kit's clock gates' rising arc, so its shift figures and its
-  shift repair leave about 5,900 endpoints behind gates untimed (runs/release_1_1.rst). Sign-off
-  times them.
-- The sign-off command's DRC deck runs on 118 of the die's 589 windows, drawn at random. Run 30's
-  draw and three more (run 33, seeds 1 to 3) found 0 markers outside the stock classes; the
-  distinct windows they covered were not counted (about 59% if the draws were independent), and
-  the rest of the layout was not checked by the deck.
+  are therefore not timed by either, `scan_in[15]` has no timed hold path because its first flop
+  is one of them, and `scan_en` reaches the other 10,218 flops and the 16 gates in the
+  timed shift graph (10,234 endpoints). Their chain hops are timed in `func`, where the gates run with the same clock
+  path, and the scan shift simulation, which has no delays, passes through them.
+- The sign-off command's DRC deck runs on 118 of the die's 589 windows, drawn at random. Run 50's
+  draw found 0 markers outside the stock classes, and the rest of the layout was not checked by
+  the deck.
 - Antennas are not verified: the kit gives no antenna rules, and the `antenna` check is N/A
   (runs/closure.rst, section Antennas).
 - Mutant 8 (redundant writes to bank 7 that beat 7 always overwrites under the 512-byte length
   contract) survives. It is not visible at the ports within the contracts (runs/second_pass.rst).
+- Some selects of the sender that are formed again while an entry beat waits never change an
+  outcome, because an entry always reaches the head of its queue before its beat is due. No bench
+  run can tell them apart, so a mutant there would survive.
