@@ -230,3 +230,14 @@ file                runs 49 and 51
 
 A full run takes about 2 h 30 min on this machine, which did not fit in the session after run
 50, so the one-invocation release run of 1.2 was not made.
+
+Release sign-off (run 52)
+-------------------------
+
+``signoff run signoff/rsch.toml --release -D build=build -j 12`` on run 50's build at 61b615d,
+after ``make signoff`` had recorded its figures in ``runs/signoff.csv``, gave::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rsch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``frozen`` has nothing to judge, since release 1.2 is a new layout and not an ECO of 1.1.

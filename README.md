@@ -19,7 +19,11 @@ scan simulations on the final netlist, and ended with
 
     SIGNOFF PASS rsch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-@@RELEASE@@
+Run 52, `signoff run signoff/rsch.toml --release` on run 50's build at 61b615d, gave
+
+    SIGNOFF PASS rsch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with `record` holding all 17 recorded figures of run 50 (runs/release_1_2.rst).
 
 Run 50 is not one invocation from one commit. Its synthesis through the detailed route were made
 at 0565c62 (run 49), and the timing ECO, fill, final and GDS at 61b615d, which changed only the
