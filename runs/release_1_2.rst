@@ -241,3 +241,10 @@ after ``make signoff`` had recorded its figures in ``runs/signoff.csv``, gave::
     SIGNOFF PASS rsch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ``frozen`` has nothing to judge, since release 1.2 is a new layout and not an ECO of 1.1.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone of a3913f7 with an empty home ended with ``ci: 5 passed, 0 failed``
+in 17 min 42 s (118 tests, the function checks, placement with the floorplan and scan check, the
+own checks and ``signoff run --early``).
