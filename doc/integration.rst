@@ -133,8 +133,9 @@ bist     1             0           1              1.111 ns As in capture. The co
                                                            macros.
 ======== ============= =========== ============== ======== ========================================
 
-The shift constraints time ``scan_en`` from its port, with the scan budget, to every SE pin and
-clock-gate test enable. The other modes hold it constant. The tester changes it while ``clk`` is
+The shift constraints time ``scan_en`` from its port, with the scan budget, to the clock-gate
+test enables and to the SE pins of every flop except the 433 behind the two port clock gates,
+which the timers take as stopped in shift. The other modes hold it constant. The tester changes it while ``clk`` is
 stopped or running at the shift rate.
 
 After a test mode, ``rst_n`` and ``presetn`` are asserted before functional use. Shift, capture
