@@ -7,7 +7,7 @@ both corners and the constraints. These notes say what the parent must provide a
 ports and their behaviour are specified in the *RSCH interface*, the pin positions are in the
 *RSCH pin map*, and the memory test is in the *RSCH memory BIST schedule*.
 
-The sign-off command passes every check on the present layout of release 1.2 (run 50), and the
+The sign-off command passes every check on the present layout of release 1.2 (run 53), and the
 views agree with the block's own port timing within 5 ps at each corner (the view check of the
 same run).
 
@@ -28,13 +28,13 @@ Figures
 -------
 
 Every figure of these notes that comes from a run is in this table, so that the next run changes
-it in one place. All are from run 50, and the Liberty figures are from the views written on its
+it in one place. All are from run 53, and the Liberty figures are from the views written on its
 layout. Figures marked as estimates rest on the typical-only macro views (see `Macros`_).
 
 =============================================== ==============================================
 figure                                          value
 =============================================== ==============================================
-sign-off verdict                                SIGNOFF PASS (run 50)
+sign-off verdict                                SIGNOFF PASS (run 53)
 static IR drop at SS, VDD (estimate)            1.90% (12.0 mV), worst at the CQ state macro
                                                 (23.8, 17.4 um)
 static IR drop at SS, VSS (estimate)            1.88% (11.9 mV), at the same macro

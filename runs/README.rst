@@ -89,6 +89,11 @@ run commit    stage reached    WNS (ps)   TNS (ns)  hold      overflow DRC      
               detailed route
 52  61b615d   1.2 release      0 (+19.7)  0         +3.0      0        0 (0 router)    9,804   release_1_2.rst
               sign-off, run 50
+53  ae7ce0a   1.2 release run, 0 (+19.7)  0         +3.0      0        0 (0 router)    9,804   release_1_2.rst
+              make signoff,
+              one invocation
+54  ae7ce0a   1.2 release      0 (+19.7)  0         +3.0      0        0 (0 router)    9,804   release_1_2.rst
+              sign-off, run 53
 === ========= ================ ========== ========= ========= ======== =============== ======= ============
 
 Run 1 synthesised ``NUM_SQ`` = 16, 24 and 32 and set ``NUM_SQ`` to 16 (slack without wires; the
@@ -166,4 +171,6 @@ and 48 place two forms of the 1.2 write buffer. Run 49 is ``make gds`` of 0565c6
 checkout and ``make signoff`` on it; run 50 reruns its timing ECO and the later stages at 61b615d
 and signs them off, with sign-off's timing reported as for run 38. Run 51 is ``make signoff``
 from a clean clone of 61b615d, killed by the machine's memory in its detailed route, and run 52
-``signoff run --release`` on run 50's build.
+``signoff run --release`` on run 50's build. Run 53 is ``make signoff`` of 1.2 in one invocation from a
+clean clone of ae7ce0a in an empty build folder, with nothing else running, and run 54
+``signoff run --release`` on run 53's build; their timing is reported as run 38's.

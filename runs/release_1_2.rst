@@ -228,8 +228,7 @@ file                runs 49 and 51
 ``5_1_grt.def``     bba77f39e245
 =================== ============
 
-A full run takes about 2 h 30 min on this machine, which did not fit in the session after run
-50, so the one-invocation release run of 1.2 was not made.
+Run 51 therefore does not stand as the release run; run 53 does (below).
 
 Release sign-off (run 52)
 -------------------------
@@ -241,6 +240,74 @@ after ``make signoff`` had recorded its figures in ``runs/signoff.csv``, gave::
     SIGNOFF PASS rsch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ``frozen`` has nothing to judge, since release 1.2 is a new layout and not an ECO of 1.1.
+
+Release run (run 53)
+--------------------
+
+Run 53 is ``make signoff THREADS=12`` in one invocation from a clean clone of ae7ce0a in an empty
+build folder, with the locked limits beside the clone and nothing else running on the machine.
+Commit ae7ce0a differs from 61b615d only in documents and run records. The run took 2 h 05 min
+(05:06 to 07:11): 1 h 40 min to GDS, of which 40 min in the detailed route (0 violations) and
+28 min in the timing ECO and its route (one session, 0 violations, 553 cells added and 2
+removed, as in run 50), then 25 min for the sign-off command and the own scripts. Its largest
+process held 35.0 GB. Make exited with 0.
+
+The run reached run 50's layout. Its saved stages equal those of runs 49 and 50 byte for byte
+(first 12 hex digits of each file's MD5):
+
+======================== ============
+file                     runs 50 and 53
+======================== ============
+``synth/rsch.v``         018225a56a51
+``2_floorplan.def``      ec74bbc2433a
+``3_place.def``          1b726a39e201
+``4_cts.def``            972cee4fa059
+``5_1_grt.def``          bba77f39e245
+``5_2_1_droute.def``     3d7f5630b274
+``5_2_route.def``        33670cee85bb
+``5_3_fill.def``         560eb0073a7f
+``6_final.def``          560eb0073a7f
+``6_final.v``            213b9446b942
+``6_final.lef``          694e966a2278
+``views/rsch_slow.lib``  8d61f65cbd30
+``views/rsch_fast.lib``  dee12267cc46
+``reports/6_final.png``  92f24b3ce040
+======================== ============
+
+The two SPEF files differ only in their ``*DATE`` line. The GDS files differ in 762 bytes, and
+KLayout's ``LayoutDiff`` finds the two layouts equal (130 cells each), so the bytes are the
+streams' time stamps. The four mode SDC files of the views are equal too, and so is the layout
+picture from which ``runs/rsch_route_1_2.png`` was reduced. The timing ECO's port
+clock gate step found the same two gates and wire buffers as in run 50::
+
+    u_cmd_port.u_port_gate.u_cell: clock taken ahead of 2 wire buffers, from delaynet_0_clk
+    u_tlp_builder.u_sender.u_data_gate.u_cell: clock taken ahead of 1 wire buffers, from delaynet_0_clk
+
+Sign-off's verdict, word for word::
+
+    SIGNOFF PASS rsch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure of the sign-off report (109 in ``report.json``) equals that of run 52 on run 50's
+build except the RTL simulation's time (1.906 s against 1.545 s), and the recorded figures
+that ``make signoff`` wrote to ``runs/signoff.csv`` equal those committed from run 50. The own
+scripts passed with the same output as in run 50: ``scan_shift_sim`` 16 of 16 chains,
+``x_reset_sim`` 10 control outputs, the own checks (BIST schedule, SLVT 0%, hold buffers 5.51%,
+outline, floorplan, 16 chains of 665 and 666 flops), four SDC read-backs, two view comparisons of
+18 of 18 arcs each, ``bist_netlist_sim`` 22 of 22 runs, and ``make scan-enable-timing`` (``scan_en``
+setup +1,229.0 ps at SS, hold +25.2 ps at FF, 10,234 endpoints, ``scan_in[3]`` 15.03 ps at FF,
+no timed path for ``scan_in[15]``).
+
+Release sign-off on run 53 (run 54)
+-----------------------------------
+
+``signoff run signoff/rsch.toml --release -D build=build -j 12`` on run 53's build, in the same
+clone, gave::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rsch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 18 min (07:12 to 07:30). The recorded figures are those of run 50, since ``runs/signoff.csv``
+did not change.
 
 Continuous integration
 ----------------------

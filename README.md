@@ -9,29 +9,22 @@ ASAP7 block at 900 MHz with 21 SRAM macros, scan and memory BIST.
 
 ![Routed block](runs/rsch_route_1_2.png)
 
-The picture shows the routed 1.2 block of run 50 without its supply grid: macro rows on the
+The picture shows the routed 1.2 block of run 53 without its supply grid: macro rows on the
 north and south edges and the data flow from west to east in the centre band.
 
-**Status: release 1.2 is signed off.** Run 50 built the layout from a clean checkout in an empty
-build folder in two `make gds` calls, because the timing ECO changed between them (below), and
-`make signoff THREADS=12` on that build passed every own script, the view checks and the BIST and
-scan simulations on the final netlist, and ended with
+**Status: release 1.2 is signed off.** Run 53, `make signoff THREADS=12` in one invocation from
+a clean clone of ae7ce0a in an empty build folder, built every stage from synthesis to GDS, the
+timing ECO included, passed every own script, the view checks and the BIST and scan simulations
+on the final netlist, and ended with
 
     SIGNOFF PASS rsch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Run 52, `signoff run signoff/rsch.toml --release` on run 50's build at 61b615d, gave
+Run 54, `signoff run signoff/rsch.toml --release` on run 53's build, gave
 
     SIGNOFF PASS rsch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-with `record` holding all 17 recorded figures of run 50 (runs/release_1_2.rst).
-
-Run 50 is not one invocation from one commit. Its synthesis through the detailed route were made
-at 0565c62 (run 49), and the timing ECO, fill, final and GDS at 61b615d, which changed only the
-timing ECO script; the stages before it did not run again. A repeat in one invocation from a
-clean clone of 61b615d (run 51) gave the same synthesis netlist and the same floorplan,
-placement, clock tree and global route DEFs byte for byte, and was then killed by the machine's
-memory in its detailed route, which ran beside run 50's. The one-invocation release run is open
-(below).
+with `record` holding all 17 recorded figures (runs/release_1_2.rst). The commits after ae7ce0a
+change documents and run records only.
 
 ## Release 1.2
 
@@ -91,34 +84,34 @@ runs/closure.rst gives the changes from run 18 to run 30.
 
 ## Targets and results
 
-The figures are release 1.2's from run 50 (the sign-off command's report and the own scripts of
+The figures are release 1.2's from run 53 (the sign-off command's report and the own scripts of
 `make signoff`), with release 1.1's from run 40 in brackets where they differ. Macro timing rests
 on typical-only views, so every path through a macro is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate | at most 146 cycles per 4 KB read | 146 with random beat interleave over six commands (145.02 measured: 942 chunks in 8,538 cycles, rounded up) [145, beats one command at a time] | bench `workload`, run 50 |
-| last beat in to header out | at most 13 cycles | 12 | bench `latency`, run 50 |
-| setup, all modes at SS, TT and FF | slack at least 0 | +19.7 ps worst (`func` at SS, `u_ingress.incoming[1]_reg` to the clock gate of write buffer entry 2) [+17.3 ps] | run 50 |
-| hold, all modes and corners | slack at least 0 | +3.0 ps worst (FF, a chain hop into `stg_rd_data[242]_reg/SI`); +20.7 ps at SS [+9.6 ps] | run 50 |
-| `scan_en` in shift, 2 ns budget | slack at least 0 | setup +1,229.0 ps at SS, hold +25.2 ps at FF (`mbist_fail[14]_reg/SE`), 10,234 endpoints [not timed] | run 50, `make scan-enable-timing` |
-| scan input hold at FF | at least 10 ps, as the review of 1.0 asked | 15.03 ps worst (`scan_in[3]`); `scan_in[15]` has no timed path in shift (open items) [16.96 ps] | run 50, `make scan-enable-timing` |
-| gate simulation | every bench run on both netlists from four starting states | 24 of 24 | run 50 |
-| size | about 50,000 cells | 50,474 logic cells at `NUM_SQ` = 16, the nearest legal value (56,122 with buffers and ties) [50,373] | run 50 |
-| outline at RTL freeze | about 1.6:1 at 50% starting utilisation | die 301.86 x 189.00 um, core 295.38 x 182.52 um (53,913 um2, 1.618:1), 50.0% at start, 54.40% routed (fill and decap left out) [54.45%] | run 50 |
-| macros | 21 | 21 | run 50 |
-| static IR drop | at most 3% per rail at SS | 1.90% VDD (12.0 mV), 1.88% VSS | run 50 |
-| power at SS | not limited | 147.1 mW, 123.9 mW of it in the macros [145.1 mW] | run 50 |
-| DRC, LVS | no class beyond a stock block's | DRC 0 on the 118 of 589 windows that the command drew; LVS clean, 0 router markers | run 50 |
-| RTL against netlist | every register paired | `equiv` (final netlist against the synthesis, 10,651 registers) and `rtl` (against the RTL) pass | run 50 |
-| BIST | every macro in at most 6,000 cycles, at most 10 active, a fail flag per macro | 3,848 cycles, 10 active at most, each of the 21 flags seen alone on an injected fault, on the final netlist (22 runs) | run 50, `make own-checks`, `make bist-netlist-sim` |
-| scan | 16 chains within 2%, port registers included | 16 chains of 665 and 666 flops (0.15%), all 10,651 flops; shift simulation passes all 16 on the final netlist [663 and 664] | run 50, `make own-checks`, `make scan-shift-sim` |
-| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | run 50, `make own-checks` |
-| hold buffers | under 10% of cell area | 5.51% (7,411 buffers) [5.92%, 7,989] | run 50, `make own-checks` |
-| clock slew | at most 60 ps | 37.2 ps [31.2 ps] | run 50 |
-| port register clock skew | at most 55.6 ps | 50.6 ps (`clk` at SS in `capture` and `bist`, `tlp_data[110]_reg`), 49.9 ps in `func` [54.3 ps] | run 50 |
-| coverage | 90% of lines and branches | 99.68% and 99.62% [99.65% and 99.60%] | run 50 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | run 50 |
+| sustained rate | at most 146 cycles per 4 KB read | 146 with random beat interleave over six commands (145.02 measured: 942 chunks in 8,538 cycles, rounded up) [145, beats one command at a time] | bench `workload`, run 53 |
+| last beat in to header out | at most 13 cycles | 12 | bench `latency`, run 53 |
+| setup, all modes at SS, TT and FF | slack at least 0 | +19.7 ps worst (`func` at SS, `u_ingress.incoming[1]_reg` to the clock gate of write buffer entry 2) [+17.3 ps] | run 53 |
+| hold, all modes and corners | slack at least 0 | +3.0 ps worst (FF, a chain hop into `stg_rd_data[242]_reg/SI`); +20.7 ps at SS [+9.6 ps] | run 53 |
+| `scan_en` in shift, 2 ns budget | slack at least 0 | setup +1,229.0 ps at SS, hold +25.2 ps at FF (`mbist_fail[14]_reg/SE`), 10,234 endpoints [not timed] | run 53, `make scan-enable-timing` |
+| scan input hold at FF | at least 10 ps, as the review of 1.0 asked | 15.03 ps worst (`scan_in[3]`); `scan_in[15]` has no timed path in shift (open items) [16.96 ps] | run 53, `make scan-enable-timing` |
+| gate simulation | every bench run on both netlists from four starting states | 24 of 24 | run 53 |
+| size | about 50,000 cells | 50,474 logic cells at `NUM_SQ` = 16, the nearest legal value (56,122 with buffers and ties) [50,373] | run 53 |
+| outline at RTL freeze | about 1.6:1 at 50% starting utilisation | die 301.86 x 189.00 um, core 295.38 x 182.52 um (53,913 um2, 1.618:1), 50.0% at start, 54.40% routed (fill and decap left out) [54.45%] | run 53 |
+| macros | 21 | 21 | run 53 |
+| static IR drop | at most 3% per rail at SS | 1.90% VDD (12.0 mV), 1.88% VSS | run 53 |
+| power at SS | not limited | 147.1 mW, 123.9 mW of it in the macros [145.1 mW] | run 53 |
+| DRC, LVS | no class beyond a stock block's | DRC 0 on the 118 of 589 windows that the command drew; LVS clean, 0 router markers | run 53 |
+| RTL against netlist | every register paired | `equiv` (final netlist against the synthesis, 10,651 registers) and `rtl` (against the RTL) pass | run 53 |
+| BIST | every macro in at most 6,000 cycles, at most 10 active, a fail flag per macro | 3,848 cycles, 10 active at most, each of the 21 flags seen alone on an injected fault, on the final netlist (22 runs) | run 53, `make own-checks`, `make bist-netlist-sim` |
+| scan | 16 chains within 2%, port registers included | 16 chains of 665 and 666 flops (0.15%), all 10,651 flops; shift simulation passes all 16 on the final netlist [663 and 664] | run 53, `make own-checks`, `make scan-shift-sim` |
+| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | run 53, `make own-checks` |
+| hold buffers | under 10% of cell area | 5.51% (7,411 buffers) [5.92%, 7,989] | run 53, `make own-checks` |
+| clock slew | at most 60 ps | 37.2 ps [31.2 ps] | run 53 |
+| port register clock skew | at most 55.6 ps | 50.6 ps (`clk` at SS in `capture` and `bist`, `tlp_data[110]_reg`), 49.9 ps in `func` [54.3 ps] | run 53 |
+| coverage | 90% of lines and branches | 99.68% and 99.62% [99.65% and 99.60%] | run 53 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | run 53 |
 
 ## Using it
 
@@ -185,10 +178,6 @@ integration notes (`doc/integration.rst`) go with them.
 
 ## Open items
 
-- The release run in one invocation from a clean clone of the release commit, `make signoff`
-  and then `signoff run --release` on its build, was not completed for 1.2: run 51 was killed by
-  the machine's memory in its detailed route (above). Every stage of run 50 comes from a clean
-  checkout by make, and run 51 repeated its stages through global routing byte for byte.
 - At power-up with `mbist_mode` high, the macros' enables follow the BIST sequencer's power-up
   state at the first two clock edges, before `rst_n` reaches it through the reset synchroniser:
   up to 21 macros can be enabled there, against the limit of 10. The collars do not gate the
@@ -200,7 +189,9 @@ integration notes (`doc/integration.rst`) go with them.
 - The rate figure of the bench is 146 at a limit of 146, because it rounds 145.02 up. The east
   port was busy in every cycle of the measured window.
 - The port clock gate step of the timing ECO names its two gates and the buffer names that
-  `repair_clock_nets` gives (`wire*`, `max_length*`). A clock tree that balanced the wire buffers
+  `repair_clock_nets` gives (`wire*`, `max_length*`). A clean rebuild of the release commit
+  reaches the same gates and buffers (run 53), but any change ahead of the clock tree can give
+  others, and the step then has to be checked again. A clock tree that balanced the wire buffers
   itself would not need it.
 - In shift, capture and BIST both the flow's timer and sign-off's take the two port clock gates
   (`u_ingress.u_port_gate`, `u_cmd_port.u_port_gate`) as stopped, since their enable is 0 in test
@@ -209,7 +200,7 @@ integration notes (`doc/integration.rst`) go with them.
   is one of them, and `scan_en` reaches the other 10,218 flops and the 16 gates in the
   timed shift graph (10,234 endpoints). Their chain hops are timed in `func`, where the gates run with the same clock
   path, and the scan shift simulation, which has no delays, passes through them.
-- The sign-off command's DRC deck runs on 118 of the die's 589 windows, drawn at random. Run 50's
+- The sign-off command's DRC deck runs on 118 of the die's 589 windows, drawn at random. Run 53's
   draw found 0 markers outside the stock classes, and the rest of the layout was not checked by
   the deck.
 - Antennas are not verified: the kit gives no antenna rules, and the `antenna` check is N/A
