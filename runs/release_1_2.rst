@@ -312,6 +312,6 @@ did not change.
 Continuous integration
 ----------------------
 
-``.ci/run`` in a clean clone of a3913f7 with an empty home ended with ``ci: 5 passed, 0 failed``
-in 17 min 42 s (118 tests, the function checks, placement with the floorplan and scan check, the
+``.ci/run`` in a clean clone of 4b5f4f9 with an empty home ended with ``ci: 5 passed, 0 failed``
+in 10 min 52 s (118 tests, the function checks, placement with the floorplan and scan check, the
 own checks and ``signoff run --early``).
