@@ -1873,6 +1873,29 @@
       apb_write(12'h7FC, 32'hA5A5_A5A5);
       apb_check(12'h7FC, 32'hFFFF_FFFF, 32'h0, "unlisted address 7FC");
 
+      // addresses with bits 1:0 not 0 read 0 and ignore writes, next to each kind of register;
+      // the SQ_CFG neighbours are written with the complement of SQ_CFG[s], so a write that
+      // lands there is seen
+      begin
+        logic [11:0] aligned [6];
+        logic [11:0] address;
+        aligned = '{CTRL, REQ_ID, STATUS, 12'h100 + 12'(4 * s), 12'h200 + 12'(8 * c), 12'h400 + 12'(4 * c)};
+        foreach (aligned[i]) begin
+          for (int k = 1; k < 4; k++) begin
+            address = aligned[i] | 12'(k);
+            apb_write(address, aligned[i][11:8] == 4'h1 ? ~sq_cfg_value(s) : random32());
+            apb_check(address, 32'hFFFF_FFFF, 32'h0, $sformatf("address %h, bits 1:0 not 0", address));
+          end
+        end
+      end
+      apb_check(CTRL, 32'hFFFF_FFFF, ctrl_value(), "CTRL after writes to addresses with bits 1:0 not 0");
+      apb_check(REQ_ID, 32'hFFFF_FFFF, 32'(requester_id), "REQ_ID after writes to addresses with bits 1:0 not 0");
+      apb_check(STATUS, 32'h103, 32'h100, "STATUS after writes to addresses with bits 1:0 not 0");
+      check_sq_cfg(s, "after writes to addresses with bits 1:0 not 0,");
+      apb_check(12'h200 + 12'(8 * c), 32'hFFFF_FFFF, cq_base[c][31:0], "CQ_BASE_LO after writes to addresses with bits 1:0 not 0");
+      apb_check(12'h400 + 12'(4 * c), 32'hFFFF, 32'(cq_entries[c] - 1), "CQ_SIZE after writes to addresses with bits 1:0 not 0");
+      apb_sync();
+
       // writes to read-only registers change nothing (pslverr is not specified either way)
       begin
         logic [11:0] read_only [6];
