@@ -94,6 +94,11 @@ run commit    stage reached    WNS (ps)   TNS (ns)  hold      overflow DRC      
               one invocation
 54  ae7ce0a   1.2 release      0 (+19.7)  0         +3.0      0        0 (0 router)    9,804   release_1_2.rst
               sign-off, run 53
+55  432fc2a   1.2 release run, 0 (+19.7)  0         +3.0      0        0 (0 router)    9,804   release_1_2.rst
+              make signoff,
+              one invocation
+56  432fc2a   1.2 release      0 (+19.7)  0         +3.0      0        0 (0 router)    9,804   release_1_2.rst
+              sign-off, run 55
 === ========= ================ ========== ========= ========= ======== =============== ======= ============
 
 Run 1 synthesised ``NUM_SQ`` = 16, 24 and 32 and set ``NUM_SQ`` to 16 (slack without wires; the
@@ -173,4 +178,6 @@ and signs them off, with sign-off's timing reported as for run 38. Run 51 is ``m
 from a clean clone of 61b615d, killed by the machine's memory in its detailed route, and run 52
 ``signoff run --release`` on run 50's build. Run 53 is ``make signoff`` of 1.2 in one invocation from a
 clean clone of ae7ce0a in an empty build folder, with nothing else running, and run 54
-``signoff run --release`` on run 53's build; their timing is reported as run 38's.
+``signoff run --release`` on run 53's build; their timing is reported as run 38's. Runs 55 and
+56 repeat runs 53 and 54 from a clean clone of 432fc2a, whose bench checks more register
+addresses, on a replaced machine.

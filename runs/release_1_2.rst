@@ -309,9 +309,46 @@ clone, gave::
 in 18 min (07:12 to 07:30). The recorded figures are those of run 50, since ``runs/signoff.csv``
 did not change.
 
+Release run on 432fc2a (run 55)
+-------------------------------
+
+Commit 432fc2a adds to the bench's ``contract`` run a check that addresses with bits 1:0 not 0,
+next to each kind of register, read 0 and ignore writes, as the register map states; the RTL,
+constraints and flow are those of ae7ce0a. Run 55 is ``make signoff THREADS=12`` in one
+invocation from a clean clone of 432fc2a in an empty build folder, with the locked limits beside
+the clone, on a replaced machine. The run took 1 h 46 min (23:36 to 01:22); the timing ECO added
+553 cells and removed 2 in one route session, as in run 53. Its largest process held 34.9 GB.
+Make exited with 0.
+
+Every file of the table under run 53 has the same MD5 in run 55, the synthesis netlist through
+the layout picture. The timing ECO's port clock gate step found the same two gates and wire
+buffers. Sign-off's verdict, word for word::
+
+    SIGNOFF PASS rsch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+All 109 figures of ``report.json`` equal run 53's except the RTL simulation's time (1.62 s).
+The bench passed 16 of 16 items, coverage was 99.68% of lines and 99.62% of branches, mutants
+29 of 30 and 20 of 20, and gate simulation 24 of 24. ``runs/signoff.csv`` did not change. The
+own scripts gave the same output as in run 53: ``scan_shift_sim`` 16 of 16 chains,
+``x_reset_sim`` 10 control outputs, the own checks, four SDC read-backs, two view comparisons of
+18 of 18 arcs each, ``bist_netlist_sim`` 22 of 22 runs, and ``make scan-enable-timing``
+(``scan_en`` setup +1,229.0 ps at SS, hold +25.2 ps at FF, 10,234 endpoints, ``scan_in[3]``
+15.03 ps at FF, no timed path for ``scan_in[15]``).
+
+Release sign-off on run 55 (run 56)
+-----------------------------------
+
+``signoff run signoff/rsch.toml --release -D build=build -j 12`` on run 55's build, in the same
+clone, gave::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rsch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 16 min (01:30 to 01:46). Its figures equal run 55's except the RTL simulation's time.
+
 Continuous integration
 ----------------------
 
-``.ci/run`` in a clean clone of 4b5f4f9 with an empty home ended with ``ci: 5 passed, 0 failed``
-in 10 min 52 s (118 tests, the function checks, placement with the floorplan and scan check, the
+``.ci/run`` in a clean clone of 432fc2a with an empty home ended with ``ci: 5 passed, 0 failed``
+in 10 min 11 s (118 tests, the function checks, placement with the floorplan and scan check, the
 own checks and ``signoff run --early``).

@@ -12,19 +12,22 @@ ASAP7 block at 900 MHz with 21 SRAM macros, scan and memory BIST.
 The picture shows the routed 1.2 block of run 53 without its supply grid: macro rows on the
 north and south edges and the data flow from west to east in the centre band.
 
-**Status: release 1.2 is signed off.** Run 53, `make signoff THREADS=12` in one invocation from
-a clean clone of ae7ce0a in an empty build folder, built every stage from synthesis to GDS, the
+**Status: release 1.2 is signed off.** Run 55, `make signoff THREADS=12` in one invocation from
+a clean clone of 432fc2a in an empty build folder, built every stage from synthesis to GDS, the
 timing ECO included, passed every own script, the view checks and the BIST and scan simulations
 on the final netlist, and ended with
 
     SIGNOFF PASS rsch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Run 54, `signoff run signoff/rsch.toml --release` on run 53's build, gave
+Run 56, `signoff run signoff/rsch.toml --release` on run 55's build, gave
 
     SIGNOFF PASS rsch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-with `record` holding all 17 recorded figures (runs/release_1_2.rst). The commits after ae7ce0a
-change documents and run records only.
+with `record` holding all 17 recorded figures (runs/release_1_2.rst). Commit 432fc2a differs
+from ae7ce0a, the commit of runs 53 and 54, in documents, run records and a bench check of
+addresses with bits 1:0 not 0 in the `contract` run; run 55's stage files equal run 53's byte for
+byte, and its report figures equal run 53's except the RTL simulation's time. The commits after
+432fc2a change documents and run records only.
 
 ## Release 1.2
 
@@ -85,7 +88,7 @@ runs/closure.rst gives the changes from run 18 to run 30.
 ## Targets and results
 
 The figures are release 1.2's from run 53 (the sign-off command's report and the own scripts of
-`make signoff`), with release 1.1's from run 40 in brackets where they differ. Macro timing rests
+`make signoff`), which run 55 repeats, with release 1.1's from run 40 in brackets where they differ. Macro timing rests
 on typical-only views, so every path through a macro is an estimate.
 
 | target | limit | measured | run |
